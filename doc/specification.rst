@@ -1,0 +1,283 @@
+Blackbuck-VFE specification
+===========================
+
+Blackbuck-VFE (``vfe``) is the directional vector-flow velocity estimator of
+the ultrasound acquisition chip. It takes one diverging-wave emission at a time
+from the 32-channel front end, beamforms 64-point lines at eight candidate
+angles into three rotating accumulator sets, correlates the two newest
+sequences at every angle over lags of -8 to +8, and sends one velocity result
+for each 16-point segment. It is one flat sky130hd block on a 12.12 ns clock
+(82.5 MHz) with ten SRAM macros. The ports, registers and result word are in
+the interface note.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ingress
+     - input register and skid buffer, beat framing, apodization (four 16x16
+       multipliers in two stages), sample store writes
+   * - sample store
+     - two 512x32 macros as 512x64, two channel buffers of 1,024 samples
+   * - delay table
+     - two 512x32 macros as 512x64, one 32-bit seed per angle, channel and segment
+   * - delay generator
+     - one second-order delay accumulator per lane, reloaded each segment
+   * - window
+     - 32 samples held as eight 64-bit words, loaded from the store one word a cycle
+   * - tap crossbar
+     - two 32:1 selections of 16 bits for each lane
+   * - lanes
+     - linear interpolation with a 4-bit fraction, 24-bit accumulation by
+       read-modify-write
+   * - line accumulators
+     - six 256x32 macros as 256x192, eight 24-bit lanes a word
+   * - correlator
+     - eight 16x16 multiply-accumulators with 36-bit sums, one per angle
+   * - peak unit
+     - lag maximum per angle, score by a serial divider, angle selection,
+       parabolic refinement, velocity scaling, eight-entry result FIFO
+   * - ring node
+     - on ``ring_clk``: 16-bit ring, packet decode, write FIFO and read
+       handshake to ``clk``
+   * - configuration
+     - on ``clk``: control, status and the 32 apodization weights
+   * - image bus
+     - 129 bits in exactly two register stages, no reset
+   * - control
+     - channel buffers, sequence and set control, accumulator port slots
+
+A lane handles one angle. The beamformer takes each received channel in turn
+and steps through its 64 points. At each point all eight lanes take their two
+samples from the same 32-sample window, interpolate and add into the
+accumulator word of that point.
+
+Arithmetic
+----------
+
+The reference model follows these rules bit for bit. Shifts of signed values
+are arithmetic, and a division rounds toward minus infinity unless stated.
+
+Apodization
+~~~~~~~~~~~
+
+Each 16-bit sample ``x`` of channel ``c`` becomes ``(x * w) >> 15``, where
+``w`` is ``WEIGHT[c]`` (0 to 0x8000). The result always fits 16 bits, since
+the weight is at most 1.0.
+
+Delay generation
+~~~~~~~~~~~~~~~~
+
+Seed ``i = (channel x 4 + segment) x 8 + angle`` has three fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 31:17
+     - ``start``
+     - unsigned, 10 integer and 5 fractional bits: delay of the segment's first point
+   * - 16:7
+     - ``slope``
+     - signed, 9 fractional bits: step to the next point, less ``DELAY_STEP``
+   * - 6:0
+     - ``curve``
+     - signed, 11 fractional bits: change of the step from one point to the next
+
+The generator works in units of 2^-11 sample. For point ``k`` (0 to 15) of the
+segment it holds ``d(k)`` and ``a(k)``:
+
+- ``d(0) = start x 64``, ``a(0) = DELAY_STEP + slope x 4``
+- ``d(k+1) = d(k) + a(k)``, ``a(k+1) = a(k) + curve``
+
+so ``d(k) = start x 64 + a(0) x k + curve x k(k-1)/2``. The delay in 1/16
+sample is ``q = (d(k) + 64) >> 7``. If ``q`` is below 0 it becomes 0, and if it
+is above 16,367 (1,022 and 15/16) it becomes 16,367. Each lane that is clamped
+here adds one to ``RANGE_CLAMPS``. The integer delay is ``D = q >> 4`` and the
+fraction ``f = q mod 16``.
+
+The window base of the point is ``B = min(D) rounded down to a multiple of 4``,
+over the eight lanes. A lane with ``D > B + 30`` is set to ``D = B + 30`` with
+its fraction kept, and adds one to ``WINDOW_CLAMPS``.
+
+The delay error is ``d(k) x 2^-11`` less the exact delay. The model's delay
+tables come from a 32-element array at 0.3 mm pitch, a virtual source 10 mm
+behind it, 20 MHz sampling at 1,540 m/s, and eight lines at -7 to +7 degrees in
+2-degree steps with points every 0.36 mm from 14 mm. Over those tables the
+worst delay error is 0.0171 sample, below half of the 1/16-sample
+interpolation step (0.03125). The fit of each seed is a small integer search
+around the least-squares quadratic. The model's table generator prints the
+worst error.
+
+Interpolation and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples of the channel buffer are ``s[0]`` to ``s[1023]``, and ``s[1024]`` and
+above are 0. A lane with delay ``D`` and fraction ``f`` takes
+``v = (s[D] x (16 - f) + s[D+1] x f + 8) >> 4``, a 16-bit value.
+
+The accumulator of point ``p`` and angle ``a`` in the set being written
+becomes ``v`` if no channel of the current sequence has been beamformed yet
+(overwrite), and ``acc + v`` otherwise, wrapping at 24 bits. Eight emissions of
+full-scale samples stay within 24 bits, so the wrap is never reached with
+weights of at most 1.0 and ``SEQ_LEN`` of at most 8.
+
+Correlation
+~~~~~~~~~~~
+
+Let ``n[i]`` be point ``i`` of the newest line and ``m[i]`` of the previous
+line, at one angle. Each 24-bit value ``x`` becomes a 16-bit operand
+``sat16((x + r) >> s)``, where ``s`` is ``CORR_SHIFT``, ``r`` is
+``2^(s-1)`` for ``s > 0`` and 0 otherwise, the sum is formed in 25 bits and
+``sat16`` limits to -32,768 and 32,767.
+
+For segment ``g`` (points ``16g`` to ``16g+15``) and lag ``L`` (-8 to +8) the
+correlator sums over the pairs ``i`` in the segment with ``0 <= i + L <= 63``:
+
+- ``C(L) = sum n[i] x m[i+L]``, signed
+- ``En(L) = sum n[i]^2`` and ``Em(L) = sum m[i+L]^2``, unsigned
+
+Pairs with ``i + L`` outside the line are left out of all three sums, so each
+normalization uses the energies of exactly the pairs in its correlation. The
+sums need 36 bits.
+
+Peak selection
+~~~~~~~~~~~~~~
+
+For each segment and angle the lag ``L*`` is the one with the largest
+``C(L)``. Of equal values the lag nearest 0 wins, and of two equally near the
+negative one.
+
+The angle's score ``S`` is 0 when ``C(L*) <= 0``, ``En(L*) = 0`` or
+``Em(L*) = 0``. Otherwise each of ``C = C(L*)``, ``E = En(L*)`` and
+``M = Em(L*)`` is cut to at most 16 significant bits: for a value ``x`` of
+``b`` bits, ``t = max(0, b - 16)`` and the mantissa is ``x >> t``. With
+``c``, ``e``, ``m`` the mantissas and ``tc``, ``te``, ``tm`` their shifts,
+``z = 16 + 2 tc - te - tm`` and
+
+- ``S = min(65535, floor(c^2 x 2^z / (e x m)))`` for ``z >= 0``
+- ``S = min(65535, floor(c^2 / (e x m x 2^-z)))`` for ``z < 0``
+
+``S`` estimates the squared normalized correlation times 2^16. The winning
+angle has the largest ``S``, and of equal scores the lowest angle wins.
+
+The winner's lag is refined when ``-8 < L* < 8``, ``S > 0`` and the second
+difference ``C(L*-1) - 2 C(L*) + C(L*+1)`` is negative. With
+``u = C(L*+1) - C(L*-1)`` and ``h = 2 C(L*) - C(L*-1) - C(L*+1)``, the offset
+in 1/256 lag is ``o = sign(u) x floor(|u| x 128 / h)``, which lies within
+-128 to 128. Otherwise ``o = 0`` and ``integer_lag`` is set.
+
+The refined lag is ``l = 256 L* + o``, and the velocity is
+``sat16((l x VEL_SCALE) >> 8)``. ``no_match`` is set when the winning score is
+0, and then the angle is 0 by the tie rule.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Port 0 (RW)
+     - Port 1 (R)
+     - Address
+   * - ``u_sample_lo``, ``u_sample_hi``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - ingress writes
+     - window reads
+     - buffer x 256 + word; word w holds samples 4w to 4w+3, low half in ``u_sample_lo``
+   * - ``u_delay_even``, ``u_delay_odd``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - generator reads, ring accesses in free cycles
+     - tied off
+     - (channel x 4 + segment) x 4 + angle / 2
+   * - ``u_acc0`` to ``u_acc5``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - lane read-modify-write, correlator reads
+     - tied off
+     - set x 64 + point; lane j in bits 24j+23 to 24j of the 192-bit word
+
+The macros read on the falling edge. Every macro's read data is registered on
+the next rising edge in flip-flops at its pins, with no logic between, so a
+read takes two cycles from the address register to the data register.
+Address, data and controls come straight from flip-flops.
+
+The accumulators use port 0 only, so their data stays on one edge of each
+macro. Port 0 is shared by fixed slots. Lanes read a word in an even cycle and
+write it back three cycles later, in an odd one. The correlator takes every
+slot that the lanes leave free. No word is read and written in the same cycle,
+and the correlator never reads the set that is being written.
+
+Throughput
+----------
+
+An emission is 8,192 beats, one a cycle at best. The sample store holds two
+channels. While ingress writes channel c, the beamformer works on channel c-1.
+For each channel the window needs at most 256 + 8 reads and the lanes at most
+64 read-modify-writes, which take 128 of the accumulator slots. The beamformer
+therefore needs at most about 264 cycles a channel, and ingress waits for a
+free buffer at most 8 cycles a channel. That gives about 8,450 cycles an
+emission against the 8,700 that the front end allows. With the model's tables
+a channel spans about 150 words of the store, so the beamformer keeps up with
+ingress.
+
+The correlation of sequences n and n-1 starts when the last write of sequence
+n has left the pipeline. It takes 2,032 reads (4 segments x 17 lags x 16
+points x 2, less 72 pairs outside the line) and three multiplier cycles a
+pair, 3,048 cycles in all, and runs in the slots the lanes leave free, which
+are at least half of every emission. It must end before sequence n+2 starts,
+because that sequence overwrites the set of sequence n-1. If it has not
+ended (the result stream is stalled), the beamformer waits at that set change
+and ingress then drops ``chan_ready``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 12.12 ns
+     - everything except the ring node
+   * - ``ring_clk``
+     - 40 ns
+     - ring node and the ring side of the write FIFO and read handshake
+
+The two clocks are asynchronous. Ring writes cross through an eight-entry FIFO
+with Gray-coded pointers. Reads cross with one toggle handshake, one read
+outstanding, and the read data is held stable until it is acknowledged.
+
+Each domain's reset is released through a two-flop synchronizer on its own
+clock. The crossing is cleared on both sides by either reset. Each side learns
+of the other side's reset through a two-flop synchronizer, asserted and
+released on its own clock. While that indicator is high the side stops
+popping, pushing and answering, and clears its own crossing state
+synchronously. The other side's pointers and toggles pass three synchronizer
+stages, one more than the indicator, so the indicator always arrives no later
+than any pointer or toggle that the reset changed. A clear of the two
+pointers that is skewed by the reset tree can then never be seen as a
+non-empty FIFO.
+
+The crossings are bounded by ``set_max_delay -ignore_clock_latency`` of
+12.12 ns with ``set_false_path -hold``.
+
+There are two modes. In ``func`` both clocks run at their own rates and
+``scan_en`` and ``test_mode`` are 0. In ``shift`` both clocks run at 40 ns and
+both inputs are 1. Clock gates are sky130_fd_sc_hd__sdlclkp cells behind a
+wrapper, with the test enable on ``scan_en``.
+
+Sizing
+------
+
+``LANES`` is eight, one lane per candidate angle, so the accumulator word
+layout above holds.
