@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading and arithmetic only. Each
+finding below is a concrete case that broke the plan as first written, with
+the fix now in the specification and the test or run that covers it. Findings
+R15 to R17 come from a second reading of the plan, against the same
+requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - At lag -8 in segment 0 and +8 in segment 3 the correlator read points
+       -8 to -1 and 64 to 71, which lie in another set or in unwritten words.
+     - Points outside 0 to 63 count as zero and their pairs are skipped (2,032
+       reads a correlation).
+     - RTL assertion on every correlator address (point and set); bench run
+       ``test=edges`` with large distinct values at points 0 to 7 and 56 to 63
+       and displacements of 6 to 8 points, against the model.
+   * - R2
+     - serious
+     - With delays up to 1,023.5 at point 63 the window fetched words 256 to
+       259, which belong to the other buffer.
+     - The window reads only words 0 to 255 of its own buffer and holds zeros
+       past sample 1,023; integer delays are clamped to 0 to 1,022 and counted.
+     - RTL assertion on every sample-store read address; bench run
+       ``test=range`` with delays reaching 1,023 and a following channel of
+       other content.
+   * - R3
+     - serious
+     - An all-zero segment gave 0/0 in the normalization and a dead angle
+       won; a peak at lag 8 or a flat top has no parabola.
+     - Zero energy gives a score of 0; refinement only strictly inside -8 to 8
+       with a negative second difference, else offset 0 and a flag; fixed tie
+       rules; no division by zero.
+     - Bench run ``test=edges`` (all-zero segment, shifts of 8 and 9 points,
+       flat top); RTL assertion that the divider never starts with a zero
+       divisor; model self-tests.
+   * - R4
+     - serious
+     - With configuration on the ring clock, a ring reset in channel 12
+       changed weights mid-emission, and ingress sampled a weight across
+       clocks.
+     - Configuration, status and weights live on ``clk``, written through the
+       crossing; a weight takes effect at its channel's first beat, the
+       sequence length at the next sequence.
+     - Bench runs ``test=ring_reset`` (results equal the model's) and
+       ``test=config`` (weight written during its own channel); sign-off
+       crossings report.
+   * - R5
+     - serious
+     - A main reset at emission 2, channel 17 with the source streaming made
+       the next beat channel 0 and correlated a partial set.
+     - Ingress drops beats until ``chan_user[0]``; misplaced markers are
+       counted and restart the count; a previous-valid flag gates correlation.
+     - Bench run ``test=main_reset`` (one result group fewer than completed
+       sequences, a beat in the first cycle after reset); bench assertion on
+       unknown ``res_data``; four-state simulation after reset.
+   * - R6
+     - serious
+     - A ring write's request survived a 10 us main reset and was carried out
+       after it, and its late acknowledge completed a newer request.
+     - Either reset clears the crossing on both sides; a cleared request is
+       answered with the error flag and never carried out.
+     - Bench run ``test=crossing`` (``rst_n`` 0 to 8 cycles after a ring
+       write, ``ring_rst_n`` around an acknowledge; no register changes
+       without a new packet).
+   * - R7
+     - serious
+     - A reset image bus lost 18 beats of a neighbour that cannot stall.
+     - The two image-bus stages have no reset.
+     - Bench assertion in every run that ``img_out`` is ``img_in`` delayed by
+       exactly two cycles, across each reset.
+   * - R8
+     - serious
+     - Back-to-back delay-table writes every 160 ns overran a handshake of up
+       to 320 ns.
+     - Ring writes cross through an eight-entry FIFO with Gray pointers; reads
+       keep one handshake with a stated minimum spacing.
+     - Every bench run loads the whole table and the weights back to back;
+       ``test=readback`` reads all of it back; RTL assertion that the FIFO
+       never overflows.
+   * - R9
+     - serious
+     - Turned 512x32 macros facing each other left an 82 um channel for the
+       129-bit image bus and about 229 wires.
+     - Staggered bands, so that no 512x32 faces another; the channel is at
+       least 317 um.
+     - Global route of the floorplan with no overflow in the channel; the
+       floorplan check holds the channel height.
+   * - R10
+     - serious
+     - Turned macros' met4 ring sides run parallel to the met5 straps and
+       were left unconnected.
+     - Each macro gets met5 straps laid over its ring's met4 sides, joined to
+       the grid.
+     - check_power_grid after the grid stage; sign-off grid and drop checks.
+   * - R11
+     - serious
+     - The correlator and lane adders placed in the gaps between
+       accumulators needed 0.24 mm2 where the gaps offer 0.14 mm2.
+     - Only the flops at the macro pins stand in the gaps, under soft
+       blockages.
+     - Cell density by region after global placement; global-route overflow
+       at the gap mouths.
+   * - R12
+     - minor
+     - A seed with a 10.4 start errs by up to 0.32 sample at point 15.
+     - Seed fields of 15, 10 and 7 bits around a nominal step register, with a
+       worst error of 0.0171 sample on the model's tables.
+     - The table generator prints the worst error and fails at 1/32 sample.
+   * - R13
+     - minor
+     - A sequence length written from 8 to 1 at emission 5 gave a nine-emission
+       sequence that overflowed the accumulators.
+     - The length is taken at each sequence's first beat; weights are at most
+       1.0.
+     - Bench run ``test=seq_len`` with full-scale negative samples; RTL
+       assertion that no sequence exceeds eight emissions.
+   * - R14
+     - minor
+     - North pins placed near the middle landed over a macro.
+     - Ring, clock, reset and scan pins sit over a gap between two north-band
+       macros.
+     - Floorplan check of pin sides; global-route overflow at that gap.
+   * - R15
+     - serious
+     - Segment 1 at one angle: the newest line is 100 at every point and the
+       previous line 40 at point 16 and 1,000 at point 32. Lag +1 pairs point
+       31 with point 32, and normalizing by the unshifted segment's energies
+       scores it 6.25 against 1.0 for a perfect match elsewhere.
+     - Each lag accumulates both energies over exactly its own pairs, in the
+       multiplier's spare cycles, and the score uses the energies of the
+       winning lag.
+     - Model self-test with this case; bench run ``test=normalize`` against
+       the model.
+   * - R16
+     - serious
+     - The plan left the 24-bit to 16-bit operand conversion open: the top
+       bits lose weak echoes, the low bits wrap strong ones.
+     - ``CORR_SHIFT`` (0 to 8) with round-half-up and saturation, taken at the
+       start of each correlation.
+     - Model self-tests at both ends; bench run ``test=normalize`` at shifts
+       0, 4 and 8 with lines that saturate.
+   * - R17
+     - serious
+     - After three completed ring writes, a ring reset cleared the read pointer
+       and the synchronized write pointer at different clock edges, so the
+       main side saw an entry and wrote a stale value.
+     - Each side learns of the other's reset through a synchronizer on its
+       own clock, stops and clears its crossing state synchronously, and
+       takes pointers and toggles through three stages, one more than the
+       indicator.
+     - Bench run ``test=crossing`` with ring resets after completed writes
+       and register read-back; sign-off crossings report with the three-stage
+       synchronizers.
+
+The review checked these and found them sound: about 8,450 cycles an emission against
+8,700; correlation reads in the slots the lanes leave free; the lanes'
+read-modify-write against the macros' falling-edge read; 24-bit headroom for
+eight emissions and 36-bit correlation sums; 2.28 mm2 of macros in a 2,350 by
+1,480 um outline; 198 west, 163 east and 56 north pins; stage timing at the
+slow corner; the cell estimate.
