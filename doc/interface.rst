@@ -138,10 +138,20 @@ carries ``chan_user[0]``, and that beat is beat 0. While counting:
   of a new emission.
 - A beat at count 8,191 without ``chan_last`` is not an error. The next beat
   is beat 0 of a new emission.
+- A beat at count 0 without ``chan_user[0]`` is not an error and is taken as
+  beat 0.
+- A beat that carries both markers at a count other than 0 counts as two
+  framing errors and forms an emission of one beat. At count 0 it counts as
+  one.
+- Markers on beats that are dropped after a main reset are not counted.
+- A ``chan_last`` on the last beat of a channel completes that channel, which
+  is beamformed before the emission ends.
 
 An emission that is cut short by either framing error ends there. Its channels
 that were received in full are beamformed, the channel in progress is
-discarded, and the cut emission counts as one emission of its sequence.
+discarded, and the cut emission counts as one emission of its sequence. A sequence in which no
+channel was beamformed still completes and is correlated with the contents its
+set already held.
 
 ``chan_ready`` is low while the main domain is in reset, while ``CONTROL.accept``
 is 0, while both channel buffers of the sample store are in use, and while the
@@ -277,7 +287,7 @@ addresses are word addresses.
      - ``CONTROL``
      - RW
      - 0x0001
-     - bit 0 ``accept``: 0 holds ``chan_ready`` low. Bit 1 ``clear``: writing 1 clears the four status counters; it reads as 0.
+     - bit 0 ``accept``: 0 holds ``chan_ready`` low. Bit 1 ``clear``: writing 1 clears the five status counters; it reads as 0.
    * - 0x0001
      - ``SEQ_LEN``
      - RW
@@ -338,6 +348,9 @@ addresses are word addresses.
      - RW
      - none
      - half h (0: bits 15:0, 1: bits 31:16) of delay seed i = (channel x 4 + segment) x 8 + angle
+
+Clamps on write compare the whole 16-bit write data, so a write of 0x0010 to
+``SEQ_LEN`` stores 8. Bits that a register does not hold read as 0.
 
 The delay table lives in SRAM. It is not cleared by any reset, and it holds
 random data after power-up until it is written.

@@ -111,8 +111,9 @@ tables come from a 32-element array at 0.3 mm pitch, a virtual source 10 mm
 behind it, 20 MHz sampling at 1,540 m/s, and eight lines at -7 to +7 degrees in
 2-degree steps with points every 0.36 mm from 14 mm. Over those tables the
 worst delay error is 0.0171 sample, below half of the 1/16-sample
-interpolation step (0.03125). The fit of each seed is a small integer search
-around the least-squares quadratic. The model's table generator prints the
+interpolation step (0.03125). The fit of each seed searches three steps either side of the rounded
+least-squares quadratic in slope and curve, with the start chosen for the
+smallest worst error. The model's table generator prints the
 worst error.
 
 Interpolation and accumulation
@@ -175,7 +176,8 @@ in 1/256 lag is ``o = sign(u) x floor(|u| x 128 / h)``, which lies within
 
 The refined lag is ``l = 256 L* + o``, and the velocity is
 ``sat16((l x VEL_SCALE) >> 8)``. ``no_match`` is set when the winning score is
-0, and then the angle is 0 by the tie rule.
+0. The angle is then 0 by the tie rule, and the velocity is angle 0's integer
+lag, scaled.
 
 Memories
 --------

@@ -1,0 +1,1 @@
+from model.vfe_model import VfeModel
