@@ -198,9 +198,11 @@ sequence after a main reset gives no results.
      - ``score``
      - bits 15:8 of the winning angle's score
 
-The result FIFO holds eight words. While it is full the correlator stops, and
-if the correlation is still running when the beamformer reaches the first
-channel of the sequence after next, the beamformer and then ingress wait.
+The result FIFO holds eight words. The correlator starts a segment only when
+the FIFO has room for that segment's result, so a stalled result stream stops
+it at a segment boundary and no result is ever dropped. If the correlation is
+still running when the beamformer reaches the first channel of the sequence
+after next, the beamformer and then ingress wait.
 
 Register ring
 -------------
@@ -254,8 +256,9 @@ A packet for this node leaves with status bit 15 set. It also leaves with bit
   packet writes it;
 - the main domain is in reset, or was seen in reset since the packet's header
   arrived;
-- it is a read and the previous read has not been answered (reads must start
-  at least 16 ``ring_clk`` cycles apart);
+- it is a read and the previous read is still outstanding, which it is from
+  its launch until its data word leaves (reads must start at least 16
+  ``ring_clk`` cycles apart);
 - it is a write and the write FIFO is full;
 - it is a read whose data did not return before the data word left.
 
@@ -386,18 +389,26 @@ Main reset alone (``rst_n`` low):
 - Every register, counter and FIFO of the main domain returns to its default.
   Accumulator sets, sample store and delay table keep their contents. The
   first sequence after reset gives no results.
-- The ring node keeps forwarding. Packets for this node are answered with the
-  error flag until the main domain has been out of reset for four ``ring_clk``
-  cycles, and no register changes because of a packet whose header arrived
-  before that.
+- The ring node keeps forwarding. Packets for this node whose header arrives
+  up to 11 ``ring_clk`` cycles after ``rst_n`` rises are answered with the
+  error flag and not carried out, and those whose header arrives 16 cycles or
+  more after it are carried out. The main side of the crossing stays blocked
+  for 32 ``clk`` cycles after its own reset, until the ring side has cleared
+  its write pointer, so no entry from before the reset is ever popped.
+- A write is flagged with an error if the main domain is seen in reset at any
+  time from its header until its status word leaves. A write carried out just
+  before such a reset is flagged too, so a flagged write must be repeated.
 
 Ring reset alone (``ring_rst_n`` low):
 
 - ``ring_out_valid`` is low while the ring domain is in reset and stays low
   for the 12 cycles after it, so the words that were in the node are lost.
 - The main domain goes on unchanged, with its configuration. Writes still in
-  the write FIFO, and a read in progress, are dropped. No register changes
-  except by a packet whose data word arrived after the ring reset ended.
+  the write FIFO, and a read in progress, are dropped. A write that the main
+  side popped before it learned of the ring reset, at most three ``clk``
+  cycles after ``ring_rst_n`` falls, is still carried out, and so is a
+  delay-table access already requested, whose answer is dropped. No other
+  register change follows from a packet that arrived before the ring reset.
 
 Image bus: the two stages have no reset, so ``img_out`` follows ``img_in`` by
 two cycles through any reset of this block.
