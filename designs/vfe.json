@@ -27,26 +27,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.12, "target_ns": 12.12},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 12.12,
+      "target_ns": 12.12
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "vfe_tb",
-    "files": ["tb/vfe_tb.sv"],
+    "files": [
+      "tb/vfe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=main_reset",
+      "+test=ring_reset",
+      "+test=crossing",
+      "+test=edges",
+      "+test=range",
+      "+test=config",
+      "+test=corr_shift"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vfe_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/vfe_func.sdc"]},
-  "goal": {"figure": "bench_emission_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/vfe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_emission_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -198,7 +198,8 @@ sequence after a main reset gives no results.
      - ``score``
      - bits 15:8 of the winning angle's score
 
-The result FIFO holds eight words. The correlator starts a segment only when
+A result word on ``res_data`` stays valid and unchanged until it is taken,
+unless a main reset comes first. The result FIFO holds eight words. The correlator starts a segment only when
 the FIFO has room for that segment's result, so a stalled result stream stops
 it at a segment boundary and no result is ever dropped. If the correlation is
 still running when the beamformer reaches the first channel of the sequence
