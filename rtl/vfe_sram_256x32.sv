@@ -10,7 +10,8 @@ module vfe_sram_256x32 (
 );
 
   // MACRO
-  // Port 1 is held idle with its clock low.
+  // Port 1 is held idle by its select. Its clock stays on clk, because a clock pin
+  // tied low leaves the macro's port-1 input registers unclocked to the timer.
   logic [31:0] macro_dout0;
   logic [31:0] macro_dout1;
 
@@ -22,7 +23,7 @@ module vfe_sram_256x32 (
     .addr0  (addr0),
     .din0   (din0),
     .dout0  (macro_dout0),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (8'd0),
     .dout1  (macro_dout1)

@@ -69,8 +69,9 @@ module vfe_sram_512x32 #(
         end
       end
     end else begin : g_port1_off
-      // Port 1 is held idle with its clock low.
-      assign macro_clk1  = 1'b0;
+      // Port 1 is held idle by its select. Its clock stays on clk, because a clock pin
+      // tied low leaves the macro's port-1 input registers unclocked to the timer.
+      assign macro_clk1  = clk;
       assign macro_csb1  = 1'b1;
       assign macro_addr1 = 9'd0;
       assign dout1       = 32'd0;
