@@ -278,8 +278,61 @@ There are two modes. In ``func`` both clocks run at their own rates and
 both inputs are 1. Clock gates are sky130_fd_sc_hd__sdlclkp cells behind a
 wrapper, with the test enable on ``scan_en``.
 
+Floorplan
+---------
+
+The outline is a rectangle with its long side west to east, sized so that the
+standard cells, counted as their scan twins, and the taps fill 45% of the core
+less the macros and their 10 um halos when placement starts. The macros stand
+in two bands with a channel between them from the west edge to the east edge.
+All ten are turned 90 degrees so that five fit across each band. A turned
+512x32 is 683 um tall and a turned 256x32 is 480 um, so the bands are
+staggered and no 512x32 faces another across the channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - West to east
+   * - north
+     - ``u_sample_lo``, ``u_sample_hi``, ``u_acc0``, ``u_acc1``, ``u_acc2``
+   * - south
+     - ``u_acc3``, ``u_acc4``, ``u_acc5``, ``u_delay_even``, ``u_delay_odd``
+
+Each macro's port 0 faces the gap or edge nearest the logic that uses it, with
+its address and controls at the end toward the channel. Soft placement
+blockages cover every gap between two macros of a band, so that only the flops
+at the macro pins stand there. Ingress sits in the west strip beside the
+sample store, the window, crossbar, lanes and correlator in the channel at the
+mouths of the accumulator gaps, and the peak unit and result FIFO to the east.
+The image bus enters at mid-height on the west and leaves on the east. Ring,
+clock, reset and scan pins are on the north edge over the gap between
+``u_sample_lo`` and ``u_sample_hi``.
+
+The placed figures, the outline and the channel height are in the run records
+and in the README's table, with the run that measured each.
+
+Power grid
+----------
+
+The grid has sky130hd rails on met1, met4 straps over the logic and met5
+straps across the whole block, over the macros too. The block's supply pins
+are on met5, where the chip's grid feeds it. A turned macro has the met4 sides
+of its supply ring running west to east, parallel to met5, so each macro gets
+its own met5 straps laid over those two sides and joined to the block grid.
+Signals stay on met1 to met4. The static drop limit is 3% per rail, with 4 mW
+added for each macro.
+
 Sizing
 ------
 
-``LANES`` is eight, one lane per candidate angle, so the accumulator word
-layout above holds.
+``LANES`` is eight, one lane per candidate angle. The first synthesis of the
+full RTL at 12.12 ns gave 41,971 cells, of which 11,244 are flip-flops and
+159 clock gates (run 1), against about 34,000 planned. Six or seven lanes would
+need two read-modify-writes of each accumulator word per point to cover the
+eight angles, which takes 256 of the 264 accumulator slots of a channel and
+leaves the correlator too few, or else fewer candidate angles. Neither is
+acceptable, so ``LANES`` stays at eight and the accumulator word layout above
+holds. The block is about 8% over the planned 39,000 placed cells at that
+count, mostly in the peak unit, whose per-angle state for two segments is
+held in flip-flops.
