@@ -1,0 +1,65 @@
+# DESIGN
+export DESIGN_NAME = vfe
+export DESIGN_NICKNAME = vfe
+export PLATFORM = sky130hd
+export FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export BUILD_DIR ?= $(abspath $(FLOW_DIR)/../build/vfe)
+export NUM_CORES ?= 8
+
+# SYNTHESIS
+# The netlist and the SDC come from the project's own synthesis step.
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth.v
+export SDC_FILE = $(abspath $(FLOW_DIR)/../constraints/vfe_func.sdc)
+
+# LIBRARIES
+# Cells at the slow and fast corners; the SRAMs have typical views only, run-time copies
+# without the 0.04 ns pin slew limit.
+export PDK_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export SRAM_VIEWS = $(BUILD_DIR)/views
+export SRAM_LIBS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+                   $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PDK_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(PDK_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                         $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+                        $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+
+# Repair may not bring in enable flops, whose scan twins are slow, or latches, which have none.
+export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 \
+                         sky130_fd_sc_hd__dlxtp_1 sky130_fd_sc_hd__dlxbp_1 sky130_fd_sc_hd__dlxtn_* sky130_fd_sc_hd__dlxbn_*
+
+# FLOORPLAN
+# DIE_AREA and CORE_AREA stay unset until the outline is frozen; the outline step sizes the
+# core for this share of cells in the core less macros and halos, and this long side over the
+# short one.
+export OUTLINE_UTILIZATION = 0.45
+export OUTLINE_ASPECT = 1.5
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
+# no blockages of the macro step's own; the halos are set with the macros
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/grid.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/macro_straps.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+# Two sites of padding each side in global placement spread the crossbar and the channel's
+# wide buses; legalization packs them again.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/gap_clear.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+export TNS_END_PERCENT = 100
+
+# ROUTING LAYERS
+# Signals stay on met1 to met4; met5 carries the chip's power.
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3

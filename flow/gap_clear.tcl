@@ -1,0 +1,62 @@
+# GAP CLEARING
+# The soft blockages keep logic out of the gaps during global placement, but repair and its
+# buffering can bring some back. Before legalization each such cell is moved to the mouth of
+# its gap, on the channel side. Flops, their hold multiplexers, ties, taps and repeaters stay.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set row [ord::microns_to_dbu 2.72]
+set kept {__(s?e?df|tapvpwrvgnd|conb|buf|bufbuf|clkbuf|inv|clkinv|dly|clkdly)}
+
+# true when every load of the cell's output, through repeaters, is a flop's D pin
+proc holds_a_flop {inst kept} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  set loads 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getInst] eq $inst} continue
+      set kind [[[$iterm getInst] getMaster] getName]
+      if {[regexp {__(buf|bufbuf|clkbuf|inv|clkinv|dly|clkdly)} $kind]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+        continue
+      }
+      if {![regexp {__s?e?df} $kind] || [[$iterm getMTerm] getName] ne "D"} { return 0 }
+      incr loads
+    }
+    if {[$net getBTerms] ne ""} { return 0 }
+  }
+  return [expr {$loads > 0}]
+}
+
+set gaps {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { lappend gaps [$blockage getBBox] }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] getType] eq "BLOCK"} continue
+  if {[regexp $kept [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach gap $gaps {
+    if {$x < [$gap xMin] || $x > [$gap xMax] || $y < [$gap yMin] || $y > [$gap yMax]} continue
+    if {[holds_a_flop $inst $kept]} break
+    if {[$gap yMin] > $middle} {
+      set to [expr {[$gap yMin] - 2 * $row}]
+    } else {
+      set to [expr {[$gap yMax] + $row}]
+    }
+    $inst setLocation [$box xMin] $to
+    incr moved
+    break
+  }
+}
+puts "Gaps: $moved logic cells moved to the mouths of their gaps"
