@@ -881,8 +881,11 @@ def edges(library):
 
 
 def main():
+    # Only the generated run folders are cleared; other cases live beside them.
     if CASES.exists():
-        shutil.rmtree(CASES)
+        for child in CASES.iterdir():
+            if child.is_dir():
+                shutil.rmtree(child)
     library = Library()
     made = scenes(library)
     table = default_table()
