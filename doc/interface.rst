@@ -118,7 +118,9 @@ output comes straight from a flip-flop.
      - scan chains 0 to 7; chains 0 to 6 are on ``clk`` and chain 7 on ``ring_clk``
 
 In functional operation ``test_mode`` and ``scan_en`` are 0. ``scan_out`` is
-driven low by the RTL and connected to the chains in layout.
+driven low by the RTL and connected to the chains in layout. In the layout it
+shows the last flip-flop of each chain, so in functional operation its value
+carries no meaning and is not defined after reset.
 
 Channel stream
 --------------
