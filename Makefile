@@ -1,0 +1,180 @@
+DESIGN := vfe
+BUILD ?= build/$(DESIGN)
+HASHES := $(BUILD)/hashes
+export NUM_CORES ?= 8
+
+include tools/tools.mk
+include tools/sim.mk
+
+# SOURCES
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN).json"))["files"]))')
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+SDC_FILES := constraints/$(DESIGN).sdc $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc
+
+# LIBRARIES
+CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+VIEWS := $(BUILD)/views
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram)_TT_1p8V_25C.lib)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef)
+SYNTH_LIBS := $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+SYNTH_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(CELLS)/lef/sky130_fd_sc_hd.lef $(SRAM_LEFS)
+
+# HASH STAMPS
+# A stage reruns when the content of its inputs changes. Each stamp holds a hash of its inputs'
+# content and the settings that matter, and is rewritten only when that hash changes; the
+# inputs themselves are only ordered before it, so a rebuilt file of the same content changes
+# nothing downstream.
+define stamp
+$(HASHES)/$(1): FORCE | $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+.PHONY: FORCE
+FORCE:
+
+# SRAM VIEWS
+# Run-time copies: the Liberty without the 0.04 ns pin slew limit that no cell meets (the SDC
+# sets the limit instead), and the LEF with an antenna gate area on each input pin, which the
+# kit's LEF lacks.
+$(eval $(call stamp,views,$(foreach sram,$(SRAMS),$(SRAM_KIT)/lib/$(sram)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(sram).lef) Makefile))
+$(SRAM_LIBS) $(SRAM_LEFS) &: $(HASHES)/views
+	@mkdir -p $(VIEWS)
+	for sram in $(SRAMS); do \
+	  sed '/max_transition *: *0.04;/d' $(SRAM_KIT)/lib/$${sram}_TT_1p8V_25C.lib > $(VIEWS)/$${sram}_TT_1p8V_25C.lib; \
+	  awk '/DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} {print}' \
+	    $(SRAM_KIT)/lef/$$sram.lef > $(VIEWS)/$$sram.lef; \
+	done
+.PHONY: views
+views: $(SRAM_LIBS) $(SRAM_LEFS)
+
+# SYNTHESIS
+export DESIGN
+export SYNTH_RTL = $(RTL_FILES)
+export SYNTH_LIBS
+export SYNTH_LEFS
+export SYNTH_SDC = $(FUNC_SDC)
+$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) $(SRAM_LIBS) $(SRAM_LEFS) tools/synth.tcl tools/tools.mk,$(RTL_FILES)))
+$(BUILD)/synth.v: $(HASHES)/synth
+	@mkdir -p $(BUILD)
+	rm -rf $(BUILD)/synth_stages
+	$(call synthesize,$@,$(BUILD)/synth_stages)
+.PHONY: synth
+synth: $(BUILD)/synth.v
+
+# LAYOUT STAGES
+# Each stage runs in the stock flow with this project's settings and hooks, and leaves its
+# database and a DEF of it in $(BUILD).
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  OPENROAD_EXE=$(LAYOUT_EXE) BUILD_DIR=$(abspath $(BUILD)) RESULTS_DIR=$(abspath $(BUILD)) \
+  LOG_DIR=$(abspath $(BUILD)/logs) REPORTS_DIR=$(abspath $(BUILD)/reports) OBJECTS_DIR=$(abspath $(BUILD)/objects)
+write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(call layout_script,flow/write_def.tcl) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# stage name, input database, hook scripts, flow steps
+define layout_stage
+$(eval $(call stamp,$(1),$(2) $(3) flow/config.mk tools/tools.mk))
+$(BUILD)/$(1).odb: $(HASHES)/$(1)
+	$(FLOW_MAKE) $(4)
+	$$(call write_def,$$@,$(BUILD)/$(1).def)
+endef
+
+$(BUILD)/1_2_yosys.v: $(BUILD)/synth.v
+	cp $< $@
+	echo "source $(abspath $(FUNC_SDC))" > $(BUILD)/1_2_yosys.sdc
+$(eval $(call layout_stage,1_synth,$(BUILD)/1_2_yosys.v $(SDC_FILES),,do-1_synth))
+$(eval $(call layout_stage,2_1_floorplan,$(BUILD)/1_synth.odb,flow/outline.tcl flow/plan.tcl flow/pins.tcl flow/scan_swap.tcl,do-2_1_floorplan))
+$(eval $(call layout_stage,2_2_floorplan_macro,$(BUILD)/2_1_floorplan.odb,flow/macros.tcl flow/keepouts.tcl flow/plan.tcl,do-2_2_floorplan_macro))
+$(eval $(call layout_stage,2_3_floorplan_tapcell,$(BUILD)/2_2_floorplan_macro.odb,flow/taps.tcl flow/plan.tcl,do-2_3_floorplan_tapcell))
+$(eval $(call layout_stage,2_4_floorplan_pdn,$(BUILD)/2_3_floorplan_tapcell.odb,flow/grid.tcl flow/macro_straps.tcl flow/check_grid.tcl flow/plan.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call layout_stage,3_3_place_gp,$(BUILD)/2_4_floorplan_pdn.odb,flow/scan_stitch.tcl flow/check_constraints.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call layout_stage,3_4_place_resized,$(BUILD)/3_3_place_gp.odb,flow/repair.tcl,do-3_4_place_resized))
+$(eval $(call layout_stage,3_5_place_dp,$(BUILD)/3_4_place_resized.odb,flow/gap_clear.tcl flow/check_place.tcl flow/check_constraints.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
+
+# Setup at the slow corner on the placed design, with the worst paths.
+.PHONY: place-timing
+place-timing: $(BUILD)/3_5_place_dp.odb
+	@mkdir -p $(BUILD)/reports
+	ODB_FILE=$< SDC=$(FUNC_SDC) SLOW_LIBS="$(SYNTH_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	  $(call layout_script,flow/report_timing.tcl) > $(BUILD)/reports/place_timing.rpt 2>&1 \
+	  || { tail -20 $(BUILD)/reports/place_timing.rpt; exit 1; }
+	grep -E "^(tns|wns|worst)" $(BUILD)/reports/place_timing.rpt
+
+# A global route of the placed design, to read the congestion in the middle channel.
+.PHONY: route-trial
+route-trial: $(BUILD)/3_5_place_dp.odb
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	ODB_FILE=$< REPORT=$(BUILD)/reports/route_trial.rpt $(call layout_script,flow/route_trial.tcl) \
+	  > $(BUILD)/logs/route_trial.log 2>&1 || { tail -20 $(BUILD)/logs/route_trial.log; exit 1; }
+	grep -E "Route trial|Total|overflow" $(BUILD)/logs/route_trial.log | tail -12
+
+# each DEF comes with its database
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+
+.PHONY: floorplan global-place place
+floorplan: $(BUILD)/2_4_floorplan_pdn.odb
+global-place: $(BUILD)/3_3_place_gp.odb
+place: $(BUILD)/3_5_place_dp.odb
+
+# EQUIVALENCE
+# The synthesized netlist against the RTL; only a proof passes.
+$(BUILD)/reference.v: $(HASHES)/synth
+	$(call reference,$@,$(RTL_FILES))
+.PHONY: equivalence
+equivalence: $(BUILD)/synth.v $(BUILD)/reference.v
+	$(call equivalence,--build $(BUILD) --top $(DESIGN) --clock clk --clock ring_clk --constant scan_en=0 \
+	  --reset rst_n=0 --reset ring_rst_n=0 \
+	  --libs "$(SYNTH_LIBS)" --reference $(BUILD)/reference.v --netlist $(BUILD)/synth.v --stages $(BUILD)/synth_stages)
+
+# BENCH
+# The sign-off command's lock, design, bench, coverage and mutant checks, which need only the
+# sources.
+.PHONY: bench cases
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
+
+cases:
+	python3 tests/make_cases.py
+	python3 tests/test_model.py
+	python3 -m model.delay_table
+
+# EARLY SIGN-OFF
+EARLY_DEF ?= $(BUILD)/3_5_place_dp.def
+.PHONY: early
+early: $(EARLY_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF)
+
+# FLOORPLAN CHECK
+CHECK_DEF ?= $(BUILD)/3_5_place_dp.def
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --plan flow/plan.tcl \
+  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+.PHONY: floorplan-check floorplan-check-fails
+floorplan-check: $(CHECK_DEF) $(BUILD)/2_4_floorplan_pdn.def $(SRAM_LEFS)
+	$(FLOORPLAN_CHECK) --start $(BUILD)/2_4_floorplan_pdn.def $(CHECK_DEF)
+
+# The checker must refuse a placement that breaks the targets; this one has a pin on the wrong
+# side, an unturned macro, a cell in a halo and a chain that ends on a synchronizer.
+floorplan-check-fails: $(SRAM_LEFS)
+	@if $(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def > $(BUILD)/floorplan_bad.log 2>&1; then \
+	  echo "floorplan check passed a bad placement"; exit 1; fi
+	@for fault in "pin side" "orientation" "halo" "synchronizer"; do \
+	  grep -q "$$fault" $(BUILD)/floorplan_bad.log || { echo "floorplan check missed: $$fault"; exit 1; }; done
+	@echo "floorplan check refused the bad placement, as expected"
+
+# CI
+# The flow runs on through legalization, half a minute past global placement, so that the
+# keep-outs are judged on a legal placement.
+.PHONY: ci
+ci:
+	python3 tests/test_model.py
+	python3 -m model.delay_table
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) floorplan-check
+	$(MAKE) floorplan-check-fails
+	$(MAKE) reset-x reset-x-bad
+	$(MAKE) scan-flush scan-flush-bad

@@ -1,0 +1,8 @@
+run,netlist,settings,stage reached,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,cell_area_um2,die_um,record
+1,first RTL (41971 cells),accumulator gaps blocked; aspect 1.6,global placement (stopped at constraint check),,,,,,,2416.4 x 1520.5,01_first_synthesis.rst 02_unclocked_macro_clocks.rst
+2,port 1 of the SRAMs clocked,as run 1,detailed placement,0.00 (worst +0.68),0.00,+0.23,not run,not routed,609557,2414.5 x 1520.5,03_outline_and_keepouts.rst
+3,as run 2,outline counts taps and halos; own keep-outs only,detailed placement,0.00 (worst +1.09),0.00,+0.26,5334,not routed,636583,2432.5 x 1534.1,03_outline_and_keepouts.rst 04_gap_congestion.rst
+4,as run 2,all gaps blocked,detailed placement,0.00 (worst +1.03),0.00,+0.34,1268,not routed,614240,2432.5 x 1534.1,04_gap_congestion.rst
+5a,as run 2,as run 4; padding 2 sites in global placement,detailed placement,0.00 (worst +0.85),0.00,+0.28,324,not routed,625654,2432.5 x 1534.1,05_channel_congestion.rst
+5b,as run 2,as run 5a; aspect 1.5,detailed placement,0.00 (worst +1.05),0.00,+0.35,127,not routed,628876,2356.1 x 1577.6,05_channel_congestion.rst
+6,committed RTL (port 1 clocked),as run 5b (make ci),detailed placement,0.00 (worst +1.05),0.00,+0.35,127,not routed,628876,2356.1 x 1577.6,05_channel_congestion.rst
