@@ -86,7 +86,7 @@ requirements.
      - Ring writes cross through an eight-entry FIFO with Gray pointers; reads
        keep one handshake with a stated minimum spacing.
      - Every bench run loads the whole table and the weights back to back;
-       ``test=readback`` reads all of it back; RTL assertion that the FIFO
+       ``test=backpressure`` reads all of it back; RTL assertion that the FIFO
        never overflows.
    * - R9
      - serious
@@ -123,7 +123,7 @@ requirements.
        sequence that overflowed the accumulators.
      - The length is taken at each sequence's first beat; weights are at most
        1.0.
-     - Bench run ``test=seq_len`` with full-scale negative samples; RTL
+     - Bench run ``test=corr_shift``, eight emissions of full-scale negative samples with the length written in emission 5; RTL
        assertion that no sequence exceeds eight emissions.
    * - R14
      - minor
@@ -140,16 +140,16 @@ requirements.
      - Each lag accumulates both energies over exactly its own pairs, in the
        multiplier's spare cycles, and the score uses the energies of the
        winning lag.
-     - Model self-test with this case; bench run ``test=normalize`` against
-       the model.
+     - Model self-test with this case; bench run ``test=edges`` with this
+       case and a perfect match elsewhere, against the model.
    * - R16
      - serious
      - The plan left the 24-bit to 16-bit operand conversion open: the top
        bits lose weak echoes, the low bits wrap strong ones.
      - ``CORR_SHIFT`` (0 to 8) with round-half-up and saturation, taken at the
        start of each correlation.
-     - Model self-tests at both ends; bench run ``test=normalize`` at shifts
-       0, 4 and 8 with lines that saturate.
+     - Model self-tests at both ends; bench run ``test=corr_shift`` at shifts
+       8, 0 and 4 with lines that saturate.
    * - R17
      - serious
      - After three completed ring writes, a ring reset cleared the read pointer
