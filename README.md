@@ -8,7 +8,7 @@ newest sequences at every angle over lags of -8 to +8, and sends one velocity
 result for each 16-point segment. It is one flat sky130hd block at 82.5 MHz
 with ten SRAM macros.
 
-![Layout of the block](doc/layout.png)
+![Placed layout of the block: two staggered macro bands and the middle channel](doc/layout.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and flow through
 placement are complete and pass CI. The clock tree, routing, GDS and the whole
