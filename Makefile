@@ -178,3 +178,9 @@ ci:
 	$(MAKE) floorplan-check-fails
 	$(MAKE) reset-x reset-x-bad
 	$(MAKE) scan-flush scan-flush-bad
+
+# PICTURE
+# The README's picture, drawn from the placed DEF.
+.PHONY: picture
+picture: $(BUILD)/3_5_place_dp.def $(SRAM_LEFS)
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/3_5_place_dp.def doc/layout.png
