@@ -13,3 +13,8 @@ layout_script = $(LAYOUT_EXE) -exit $(1)
 # EQUIVALENCE
 EQUIVALENCE := eqcheck
 equivalence = python3 tools/eqcheck_job.py --checker $(EQUIVALENCE) $(1)
+
+# CLOCK TREE
+# The tree builder spends skew on data paths unless it is bounded. 150 ps leaves the port
+# registers well inside 3% of the main period after routing and derates.
+export CTS_ARGS := -max_skew 0.15
