@@ -92,6 +92,25 @@ $(eval $(call layout_stage,3_3_place_gp,$(BUILD)/2_4_floorplan_pdn.odb,flow/scan
 $(eval $(call layout_stage,3_4_place_resized,$(BUILD)/3_3_place_gp.odb,flow/repair.tcl,do-3_4_place_resized))
 $(eval $(call layout_stage,3_5_place_dp,$(BUILD)/3_4_place_resized.odb,flow/gap_clear.tcl flow/check_place.tcl flow/check_constraints.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
 
+$(eval $(call layout_stage,4_1_cts,$(BUILD)/3_5_place_dp.odb $(SDC_FILES),flow/clock_tree.tcl flow/post_tree.tcl flow/macro_clock_skew.tcl,do-4_1_cts do-4_cts))
+$(eval $(call layout_stage,5_1_grt,$(BUILD)/4_1_cts.odb,flow/route_layers.tcl flow/antennas.tcl,do-5_1_grt))
+$(eval $(call layout_stage,5_2_route,$(BUILD)/5_1_grt.odb,,do-5_2_route))
+$(eval $(call layout_stage,5_3_fillcell,$(BUILD)/5_2_route.odb,,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call layout_stage,6_final,$(BUILD)/5_3_fillcell.odb,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
+# The flow's GDS carries pin shapes on datatype 16 only; the rule decks read them on 20.
+$(eval $(call stamp,gds,$(BUILD)/6_final.odb scripts/pin_datatype.py))
+$(BUILD)/6_final.gds: $(HASHES)/gds
+	$(FLOW_MAKE) do-gds
+	$(PYTHON_EXE) scripts/pin_datatype.py $@
+
+.PHONY: cts global-route route final gds
+cts: $(BUILD)/4_1_cts.odb
+global-route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_3_fillcell.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+
 # Setup at the slow corner on the placed design, with the worst paths.
 .PHONY: place-timing
 place-timing: $(BUILD)/3_5_place_dp.odb

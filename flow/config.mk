@@ -63,3 +63,24 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
+
+# CLOCK TREE
+# One tree for each clock, on met3 and met4 with double spacing on the upper half of its levels.
+# The skew bound that the tree is built to comes with the layout tool's settings (tools/).
+# Timing is repaired in the hook after the SDC is read again, so that port budgets count from
+# the built tree's mean arrival.
+export CTS_ARGS += -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr half
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_tree.tcl
+export MODE_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+# The hook repairs antennas with a margin; the stock repair, which has none, is left out.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+export SKIP_REPORT_METRICS = 1
