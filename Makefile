@@ -9,7 +9,8 @@ include tools/sim.mk
 # SOURCES
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN).json"))["files"]))')
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
-SDC_FILES := constraints/$(DESIGN).sdc $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc
+FLOW_SDC := constraints/$(DESIGN)_flow.sdc
+SDC_FILES := constraints/$(DESIGN).sdc $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc $(FLOW_SDC)
 
 # LIBRARIES
 CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -82,7 +83,7 @@ endef
 
 $(BUILD)/1_2_yosys.v: $(BUILD)/synth.v
 	cp $< $@
-	echo "source $(abspath $(FUNC_SDC))" > $(BUILD)/1_2_yosys.sdc
+	echo "source $(abspath $(FLOW_SDC))" > $(BUILD)/1_2_yosys.sdc
 $(eval $(call layout_stage,1_synth,$(BUILD)/1_2_yosys.v $(SDC_FILES),,do-1_synth))
 $(eval $(call layout_stage,2_1_floorplan,$(BUILD)/1_synth.odb,flow/outline.tcl flow/plan.tcl flow/pins.tcl flow/scan_swap.tcl,do-2_1_floorplan))
 $(eval $(call layout_stage,2_2_floorplan_macro,$(BUILD)/2_1_floorplan.odb,flow/macros.tcl flow/keepouts.tcl flow/plan.tcl,do-2_2_floorplan_macro))
@@ -94,7 +95,7 @@ $(eval $(call layout_stage,3_5_place_dp,$(BUILD)/3_4_place_resized.odb,flow/gap_
 
 $(eval $(call layout_stage,4_1_cts,$(BUILD)/3_5_place_dp.odb $(SDC_FILES),flow/clock_tree.tcl flow/post_tree.tcl flow/macro_clock_skew.tcl,do-4_1_cts do-4_cts))
 $(eval $(call layout_stage,5_1_grt,$(BUILD)/4_1_cts.odb,flow/route_layers.tcl flow/antennas.tcl,do-5_1_grt))
-$(eval $(call layout_stage,5_2_route,$(BUILD)/5_1_grt.odb,,do-5_2_route))
+$(eval $(call layout_stage,5_2_route,$(BUILD)/5_1_grt.odb,flow/route_repair.tcl,do-5_2_route))
 $(eval $(call layout_stage,5_3_fillcell,$(BUILD)/5_2_route.odb,,do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call layout_stage,6_final,$(BUILD)/5_3_fillcell.odb,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
@@ -119,6 +120,47 @@ place-timing: $(BUILD)/3_5_place_dp.odb
 	  $(call layout_script,flow/report_timing.tcl) > $(BUILD)/reports/place_timing.rpt 2>&1 \
 	  || { tail -20 $(BUILD)/reports/place_timing.rpt; exit 1; }
 	grep -E "^(tns|wns|worst)" $(BUILD)/reports/place_timing.rpt
+
+# Utilization, clock insertion delay and skew of the final block.
+.PHONY: layout-figures
+layout-figures: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	ODB_FILE=$< SDC=$(FUNC_SDC) SPEF=$(BUILD)/6_final.spef SLOW_LIBS="$(SYNTH_LIBS)" \
+	  $(call layout_script,flow/layout_figures.tcl) > $(BUILD)/reports/layout_figures.rpt 2>&1 \
+	  || { tail -20 $(BUILD)/reports/layout_figures.rpt; exit 1; }
+	grep -E "^Figure|^Macro clock skew: worst" $(BUILD)/reports/layout_figures.rpt
+	grep -A8 -E "^Clock (clk|ring_clk)" $(BUILD)/reports/layout_figures.rpt
+
+# SIGN-OFF
+# From the sources to the GDS, then the project's own checks on the final block and the whole
+# sign-off command. Run one at a time: it takes most of the machine's memory.
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds
+	$(MAKE) scan-flush SCAN_DEF=$(BUILD)/6_final.def
+	$(MAKE) reset-x RESETX_NETLIST=$(BUILD)/6_final.v
+	$(MAKE) layout-figures
+	signoff run signoff/$(DESIGN).toml --out build/signoff_full
+
+# HAND-OFF
+# GDS, abstract LEF, netlist, and Liberty and SPEF at the slow and fast corners, each corner in
+# a session of its own; the SDCs are the committed mode files.
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+HANDOFF := $(BUILD)/handoff
+SLOW_VIEW_LIBS := $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+FAST_VIEW_LIBS := $(CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+handoff_view = ODB_FILE=$(BUILD)/6_final.odb SDC=$(FUNC_SDC) OUT=$(HANDOFF) CORNER=$(1) LIBS="$(2)" RC_RULES=$(3) \
+  $(call layout_script,flow/handoff.tcl) > $(HANDOFF)/$(1).log 2>&1 || { tail -20 $(HANDOFF)/$(1).log; exit 1; }
+.PHONY: handoff
+handoff: $(BUILD)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	$(call handoff_view,slow,$(SLOW_VIEW_LIBS),$(RC_RULES).max.calibre)
+	$(call handoff_view,fast,$(FAST_VIEW_LIBS),$(RC_RULES).min.calibre)
+	cp $(BUILD)/6_final.gds $(HANDOFF)/vfe.gds
+	cp $(SDC_FILES) $(HANDOFF)/
+	@for view in vfe.gds vfe.lef vfe.v vfe_slow.lib vfe_fast.lib vfe_slow.spef vfe_fast.spef $(notdir $(SDC_FILES)); do \
+	  test -s $(HANDOFF)/$$view || { echo "hand-off: $$view missing"; exit 1; }; done
+	ls -l $(HANDOFF)
 
 # A global route of the placed design, to read the congestion in the middle channel.
 .PHONY: route-trial
@@ -199,7 +241,7 @@ ci:
 	$(MAKE) scan-flush scan-flush-bad
 
 # PICTURE
-# The README's picture, drawn from the placed DEF.
+# The README's picture, drawn from the routed DEF.
 .PHONY: picture
-picture: $(BUILD)/3_5_place_dp.def $(SRAM_LEFS)
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/3_5_place_dp.def doc/layout.png
+picture: $(BUILD)/6_final.def $(SRAM_LEFS)
+	$(PYTHON_EXE) scripts/layout_picture.py --routing $(BUILD)/6_final.def doc/layout.png

@@ -12,10 +12,14 @@ set_clock_uncertainty -setup 0.36 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# test_mode bypasses the reset synchronizers; it is static within a mode
-set_case_analysis $test_value [found [get_ports test_mode] "test_mode"]
-# scan_en is held for the whole mode, so only one of the functional and scan paths is timed
-set_case_analysis $test_value [found [get_ports scan_en] "scan_en"]
+# The layout flow leaves both free, so that repair buffers scan_en and fixes hold on the shift
+# paths as well; each sign-off mode holds them.
+if {$test_value ne "free"} {
+  # test_mode bypasses the reset synchronizers; it is static within a mode
+  set_case_analysis $test_value [found [get_ports test_mode] "test_mode"]
+  # scan_en is held for the whole mode, so only one of the functional and scan paths is timed
+  set_case_analysis $test_value [found [get_ports scan_en] "scan_en"]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -27,7 +31,11 @@ set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 
 # BOUNDARY
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+# The hand-off timing views are written without the driving cell, which a view would otherwise
+# count into every input arc.
+if {![info exists ::handoff_view]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # SLEW LIMIT
@@ -59,6 +67,14 @@ set_input_delay {*}$main_reference -max 4.8 $result_ready
 set_input_delay {*}$main_reference -min 0.0 $result_ready
 set_output_delay {*}$main_reference -max 4.8 $result_outputs
 set_output_delay {*}$main_reference -min 0.0 $result_outputs
+
+# In the layout flow alone scan_en and test_mode are timed as clk inputs with a third of the
+# period, so that repair builds the scan_en tree and buffers the test_mode fan-out.
+if {$test_value eq "free"} {
+  set test_inputs [found [get_ports {scan_en test_mode}] "scan_en and test_mode"]
+  set_input_delay {*}$main_reference -max [expr {$main_period / 3}] $test_inputs
+  set_input_delay {*}$main_reference -min 0.0 $test_inputs
+}
 
 # RING_CLK INTERFACES
 set ring_reference [at_mean_arrival ring_clk]

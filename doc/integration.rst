@@ -93,8 +93,10 @@ near the west edge and the second near the east edge, with no reset.
 Power
 -----
 
-The block's supply pins are met5 straps of ``VDD`` and ``VSS`` that run north
-to south across the whole block. The chip's met5 grid lands on them. Each
+The block's supply pins are met5 straps of ``VDD`` and ``VSS`` that run west
+to east across the whole block, 1.6 um wide at a 27.2 um pitch for each net.
+The chip's met5 grid continues them past the west and east edges, and the
+static drop is computed with the supply fed at both ends of each strap. Each
 macro has its own met5 straps over the met4 sides of its ring. Signals use
 met1 to met4 only, so met5 is free for the chip's grid above the block.
 

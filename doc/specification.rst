@@ -278,6 +278,22 @@ There are two modes. In ``func`` both clocks run at their own rates and
 both inputs are 1. Clock gates are sky130_fd_sc_hd__sdlclkp cells behind a
 wrapper, with the test enable on ``scan_en``.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock gets one tree from its pin on the north edge. About nine in ten
+``clk`` registers sit behind one of the 151 clock gates, and the tree builder
+balances every gated branch against the free registers and the macros' clock
+pins. The tree is bounded to 150 ps of skew, runs on met3 and met4, and has
+double spacing on the upper half of its levels, where the nets are longest.
+The bound keeps the registers at the ports well inside 3% of the period
+(364 ps) of their mean arrival, which the port budgets count from. After the
+tree the mode's SDC is read again, so that those budgets follow the built
+tree, and then setup and hold are repaired. The macros' read data is taken on
+the falling edge, so the flops at a macro's pins and its clock pins are
+compared on the edge that each acts on. The measured latency and skew are in
+the run records and the README.
+
 Floorplan
 ---------
 

@@ -9,7 +9,9 @@ export NUM_CORES ?= 8
 # SYNTHESIS
 # The netlist and the SDC come from the project's own synthesis step.
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth.v
-export SDC_FILE = $(abspath $(FLOW_DIR)/../constraints/vfe_func.sdc)
+# Layout runs on the functional clocks with scan_en and test_mode free, so that the shift paths
+# and the scan_en tree are repaired too.
+export SDC_FILE = $(abspath $(FLOW_DIR)/../constraints/vfe_flow.sdc)
 
 # LIBRARIES
 # Cells at the slow and fast corners; the SRAMs have typical views only, run-time copies
@@ -82,5 +84,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 # The hook repairs antennas with a margin; the stock repair, which has none, is left out.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# DETAILED ROUTE
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 
 export SKIP_REPORT_METRICS = 1

@@ -21,6 +21,53 @@ foreach via [$block getVias] {
 }
 if {$via4 eq ""} { error "macro straps: the block grid made no met4 to met5 via" }
 
+# HALO STRAPS
+# A block met4 strap that lies wholly in a macro's halo runs along the macro's pin column, less than
+# a micron from its pins, and no cell stands there to use it. The router then finds no clean way
+# into those pins, so such a strap is cut out over the halo, with its vias.
+set halo [ord::microns_to_dbu $::plan_halo]
+set cut 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set box [$inst getBBox]
+  set halo_y0 [expr {[$box yMin] - $halo}]
+  set halo_y1 [expr {[$box yMax] + $halo}]
+  foreach {side_x0 side_x1} [list [expr {[$box xMin] - $halo}] [$box xMin] [$box xMax] [expr {[$box xMax] + $halo}]] {
+    foreach net_name {VDD VSS} {
+      set net [$block findNet $net_name]
+      foreach swire [$net getSWires] {
+        set strips {}
+        foreach shape [$swire getWires] {
+          if {[$shape isVia] || [$shape getTechLayer] ne $met4 || [$shape dx] > [$shape dy]} continue
+          if {[$shape xMin] < $side_x0 || [$shape xMax] > $side_x1} continue
+          if {[$shape yMax] <= $halo_y0 || [$shape yMin] >= $halo_y1} continue
+          lappend strips $shape
+        }
+        foreach shape $strips {
+          set x0 [$shape xMin]
+          set x1 [$shape xMax]
+          set y0 [$shape yMin]
+          set y1 [$shape yMax]
+          set type [$shape getWireShapeType]
+          foreach via_wire [$net getSWires] {
+            foreach via [$via_wire getWires] {
+              if {![$via isVia]} continue
+              set via_x [expr {([$via xMin] + [$via xMax]) / 2}]
+              set via_y [expr {([$via yMin] + [$via yMax]) / 2}]
+              if {$via_x > $x0 && $via_x < $x1 && $via_y > $halo_y0 && $via_y < $halo_y1} { odb::dbSBox_destroy $via }
+            }
+          }
+          odb::dbSBox_destroy $shape
+          if {$y0 < $halo_y0} { odb::dbSBox_create $swire $met4 $x0 $y0 $x1 $halo_y0 $type }
+          if {$y1 > $halo_y1} { odb::dbSBox_create $swire $met4 $x0 $halo_y1 $x1 $y1 $type }
+          incr cut
+        }
+      }
+    }
+  }
+}
+puts "Macro straps: $cut block met4 straps cut out of macro halos"
+
 # RING SIDES
 # {net x0 y0 x1 y1 ring_x0 ring_x1}, with x0 and x1 the strap's ends
 set straps {}
@@ -46,7 +93,9 @@ for {set i 0} {$i < $count} {incr i} {
   lassign [lindex $straps $i] net x0 y0 x1 y1 ring_x0 ring_x1
   foreach other $straps {
     lassign $other other_net other_x0 other_y0 other_x1 other_y1 other_ring_x0 other_ring_x1
-    if {$other_net eq $net || $other_y0 >= $y1 + $spacing || $other_y1 <= $y0 - $spacing} continue
+    if {$other_y0 >= $y1 + $spacing || $other_y1 <= $y0 - $spacing} continue
+    # straps of one net that overlap merge; those that miss by less than the spacing are cut too
+    if {$other_net eq $net && $other_y0 < $y1 && $other_y1 > $y0} continue
     if {$other_ring_x0 >= $ring_x1} {
       set middle [expr {($ring_x1 + $other_ring_x0) / 2}]
       set x1 [expr {min($x1, $middle - $spacing)}]

@@ -93,6 +93,35 @@ what = "unread_input"
 names = ["chan_user[1]"]
 reason = "chan_user[1] is the reserved emission-abort flag, which the base revision does not read"
 
+# CROSSINGS
+# Both clocks are asynchronous. Each raw reset reaches only its own two-flop synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.write_gray", "u_ring.request_toggle", "u_bridge.read_gray", "u_bridge.answer_toggle"]
+stages = 3
+reason = "Gray-coded FIFO pointers and the read handshake's toggles pass three stages, one more than the reset indicators, so an indicator never arrives after a pointer or toggle that a reset changed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.main_ready", "u_rst_ring.second"]
+reason = "each side learns of the other side's reset through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.g_entry[*].entry", "u_ring.request_address"]
+reason = "FIFO words and the read address are held until the synchronized write pointer or request toggle shows them to the main side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.answer_data", "u_bridge.answer_error"]
+reason = "the read answer is held stable until the synchronized answer toggle shows it to the ring side"
+
 # The sustained workload gives the activity. The chip's met5 grid continues the block's
 # west-to-east met5 straps, so each supply is fed at both ends of each full-width strap; the
 # rows below are written by scripts/power_sources.py from the final DEF.
