@@ -88,4 +88,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # DETAILED ROUTE
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 
+# SLEW ECO
+# Before fill, the routed database is extracted and the nets over their slew or load limit are
+# repaired and routed again.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/slew_eco.tcl
+export ECO_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
 export SKIP_REPORT_METRICS = 1

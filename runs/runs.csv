@@ -6,3 +6,6 @@ run,netlist,settings,stage reached,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 5a,as run 2,as run 4; padding 2 sites in global placement,detailed placement,0.00 (worst +0.85),0.00,+0.28,324,not routed,625654,2432.5 x 1534.1,05_channel_congestion.rst
 5b,as run 2,as run 5a; aspect 1.5,detailed placement,0.00 (worst +1.05),0.00,+0.35,127,not routed,628876,2356.1 x 1577.6,05_channel_congestion.rst
 6,committed RTL (port 1 clocked),as run 5b (make ci),detailed placement,0.00 (worst +1.05),0.00,+0.35,127,not routed,628876,2356.1 x 1577.6,05_channel_congestion.rst
+7a,committed RTL,as run 6; clock tree with 150 ps skew bound; global route keeps back 45/30/20/10% of met1 to met4,global route (detailed route stopped at 57 violations),,,,12272,not routed,,2356.1 x 1577.6,06_clock_tree.rst 07_global_route.rst
+7b,committed RTL,as run 7a; global route keeps back 10% of every layer,GDS and whole sign-off (run 8),met (figure not kept),0.00,met (figure not kept),111,2 (m5.2),625743,2356.1 x 1577.6,07_global_route.rst 08_first_signoff.rst
+9a,committed RTL,as run 7b; flow mode file with scan_en and test_mode free (six threads),detailed route,,,,9,62 router violations at u_acc2,,2356.1 x 1577.6,09_macro_pin_access.rst
