@@ -139,7 +139,7 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) scan-flush SCAN_DEF=$(BUILD)/6_final.def
 	$(MAKE) reset-x RESETX_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) layout-figures
-	signoff run signoff/$(DESIGN).toml --out build/signoff_full
+	signoff run signoff/$(DESIGN).toml --out build/signoff_full $(SIGNOFF_ARGS)
 
 # HAND-OFF
 # GDS, abstract LEF, netlist, and Liberty and SPEF at the slow and fast corners, each corner in

@@ -352,3 +352,25 @@ acceptable, so ``LANES`` stays at eight and the accumulator word layout above
 holds. The block is about 8% over the planned 39,000 placed cells at that
 count, mostly in the peak unit, whose per-angle state for two segments is
 held in flip-flops.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. The outline that 45%
+starting utilization gave on it is frozen with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 2,356.12 x 1,577.60 um, 3,717,015 um2 (1.49:1)
+   * - core
+     - 2,339.56 x 1,561.28 um, 3,652,708 um2
+   * - utilization as placement starts
+     - 44.8% of the core less macros and halos (``make floorplan-check`` on
+       the floorplan of run 10)
+
+The die area is a goal of the sign-off configuration from here on. Later RTL
+changes need a reason from a report, a review or a failing test.

@@ -33,11 +33,12 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 \
                          sky130_fd_sc_hd__dlxtp_1 sky130_fd_sc_hd__dlxbp_1 sky130_fd_sc_hd__dlxtn_* sky130_fd_sc_hd__dlxbn_*
 
 # FLOORPLAN
-# DIE_AREA and CORE_AREA stay unset until the outline is frozen; the outline step sizes the
-# core for this share of cells in the core less macros and halos, and this long side over the
-# short one.
+# The outline step sized the core for 45% of cells in the core less macros and halos, with a
+# long side 1.5 times the short one. The outline is frozen at what it gave on the frozen RTL.
 export OUTLINE_UTILIZATION = 0.45
 export OUTLINE_ASPECT = 1.5
+export DIE_AREA = 0 0 2356.120 1577.600
+export CORE_AREA = 8.280 8.160 2347.840 1569.440
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

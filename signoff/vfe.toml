@@ -93,6 +93,12 @@ what = "unread_input"
 names = ["chan_user[1]"]
 reason = "chan_user[1] is the reserved emission-abort flag, which the base revision does not read"
 
+# OUTLINE
+# Frozen with the RTL: the die that 45% starting utilization gave, 2356.12 x 1577.60 um.
+[[goal]]
+figure = "die_area_um2"
+max = 3717015
+
 # CROSSINGS
 # Both clocks are asynchronous. Each raw reset reaches only its own two-flop synchronizer.
 [[crossing]]
