@@ -8,10 +8,13 @@ interface note: views, clocks, budgets, power, scan and the ECO revision.
 Views
 -----
 
-``make handoff`` writes the hand-off views into
-``build/handoff/``: GDS, LEF, Liberty at the slow, typical and fast corners,
-the final netlist, SPEF at each corner and the SDC of each mode. None of them
-is committed; they are rebuilt from the repository.
+``make handoff`` writes the hand-off views into ``build/vfe/handoff/``: the
+GDS, the abstract LEF, the final netlist, Liberty and SPEF at the slow corner
+(maximum RC) and at the fast corner (minimum RC), each written in a session
+of its own, and the SDC of each mode. None of them is committed; they are
+rebuilt from the repository. The Liberty views are written without the SDC's
+driving cell, so that no input arc carries it, and leave out the crossings'
+``-to`` exceptions, so they can be tighter than the block on those paths.
 
 The SRAM macros have typical Liberty views only. Every timing figure that
 involves a macro pin is therefore an estimate, derated by 10% at the slow and

@@ -9,3 +9,5 @@ run,netlist,settings,stage reached,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 7a,committed RTL,as run 6; clock tree with 150 ps skew bound; global route keeps back 45/30/20/10% of met1 to met4,global route (detailed route stopped at 57 violations),,,,12272,not routed,,2356.1 x 1577.6,06_clock_tree.rst 07_global_route.rst
 7b,committed RTL,as run 7a; global route keeps back 10% of every layer,GDS and whole sign-off (run 8),met (figure not kept),0.00,met (figure not kept),111,2 (m5.2),625743,2356.1 x 1577.6,07_global_route.rst 08_first_signoff.rst
 9a,committed RTL,as run 7b; flow mode file with scan_en and test_mode free (six threads),detailed route,,,,9,62 router violations at u_acc2,,2356.1 x 1577.6,09_macro_pin_access.rst
+9b,frozen RTL,as run 9a; met4 straps cut out of macro halos,GDS and whole sign-off: electrical failed (2 slews),+0.849,0.00,+0.088,61,0,635324,2356.1 x 1577.6,09_macro_pin_access.rst
+10,frozen RTL,as run 9b; frozen outline; slew ECO before fill,GDS and whole sign-off: SIGNOFF PASS,+0.849,0.00,+0.088,61,0,635489,2356.1 x 1577.6,10_signoff_pass.rst
