@@ -75,3 +75,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_emission_cycles"   # sustained workload
 max = 8700
+
+[[goal]]
+figure = "die_area_um2"            # the outline that 45% starting utilization gives on the frozen RTL
+max = 3720000
