@@ -65,7 +65,7 @@ output comes straight from a flip-flop.
      - in
      - 2
      - west
-     - bit 0 marks the first beat of an emission; bit 1 is reserved for the emission-abort flag and is not read
+     - bit 0 marks the first beat of an emission; bit 1 is the emission-abort flag, read only by the ECO revision
    * - ``img_in_data``, ``img_in_valid``
      - in
      - 128, 1
@@ -426,3 +426,73 @@ Every flip-flop is on a scan chain. Chains 0 to 6 hold the ``clk`` flip-flops
 and chain 7 the ``ring_clk`` ones. With ``scan_en`` at 1 each chain shifts one
 bit a clock from ``scan_in[n]`` to ``scan_out[n]``. The chain lengths are in
 the integration notes.
+
+ECO revision
+------------
+
+The ECO revision has the same ports, register map and result word as the base
+revision. It reads ``chan_user[1]`` as the pulser's emission-abort flag, and a
+flag on the last beat of an emission voids the sequence that the emission
+belongs to. The base revision shows none of the differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - ``chan_user[1]``
+     - not read
+     - sampled on an accepted beat that carries ``chan_last``, at any count,
+       unless ingress drops the beat after a main reset; ignored and counted
+       nowhere on every other beat
+   * - result words
+     - four for each correlated sequence
+     - none for a voided sequence; the next sequence that is not voided is
+       correlated with the last one that was not voided
+   * - ``sequence_parity``
+     - counts correlated sequences
+     - unchanged, so voided sequences do not count
+   * - ``SEQUENCES``
+     - sequences completed
+     - unchanged, so voided sequences count
+   * - ``CONTROL`` bit 2
+     - reads 0
+     - ``voided``, see below
+   * - ``chan_ready``
+     - low while the beamformer waits for the correlator at a set change
+     - a voided sequence end adds no such wait
+
+The sequence that a flag voids and the timing at the sequence end are given
+in the specification (ECO revision). With the flag low on every beat that
+carries ``chan_last``, the ECO revision is the base revision.
+
+.. list-table:: ``CONTROL`` in the ECO revision
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Access
+     - Default
+     - Description
+   * - 0
+     - ``accept``
+     - RW
+     - 1
+     - 0 holds ``chan_ready`` low
+   * - 1
+     - ``clear``
+     - W
+     - 0
+     - writing 1 clears the five status counters and ``voided``; reads as 0
+   * - 2
+     - ``voided``
+     - R
+     - 0
+     - 1 once a sequence has been voided since the last main reset or
+       ``clear``. It is set one cycle before ``SEQUENCES`` counts the voided
+       sequence. Writes to bit 2 are ignored and raise no error.
+
+``voided`` follows the status counters' rule: whether a void in the cycle of a
+read or a ``clear`` is included is free. A main reset clears it, and a ring
+reset leaves it as it is.

@@ -374,3 +374,206 @@ starting utilization gave on it is frozen with it:
 
 The die area is a goal of the sign-off configuration from here on. Later RTL
 changes need a reason from a report, a review or a failing test.
+
+ECO revision
+------------
+
+Both revisions ship. The base revision never reads ``chan_user[1]``. In the
+ECO revision it is the pulser's emission-abort flag, and a flag on the last
+beat of an emission voids the sequence that the emission belongs to. A voided
+sequence:
+
+- leaves the set pointer where it is, so the next sequence writes the same set
+  and the first channel that it beamforms overwrites it;
+- is not correlated and sends no results;
+- does not count as a completed sequence for pairing, so the next sequence
+  that is not voided is correlated with the last one that was not voided;
+- is still counted in ``SEQUENCES``, and sets the status bit
+  ``CONTROL.voided`` (bit 2).
+
+With the flag low on every beat that carries ``chan_last``, the ECO revision
+behaves exactly as the base revision, cycle for cycle, and ``CONTROL`` bit 2
+reads 0.
+
+Sampling the flag
+~~~~~~~~~~~~~~~~~
+
+The last beat of an emission is a beat that ingress accepts and keeps and
+that carries ``chan_last``, at any count: beat 8,191 as usual, or an earlier
+beat that ends the emission as a framing error. The flag is sampled at the
+port on that beat, in the cycle in which ``chan_valid`` and ``chan_ready`` are
+high, and ingress does not store it. The beats that ingress drops after a main
+reset, before the one that carries ``chan_user[0]``, are not kept. Ingress
+tells them from its ``synced`` flag and the first markers at the port and in
+its head and skid registers. On every other beat, beat 8,191 without
+``chan_last`` included, we ignore the flag and count it nowhere.
+
+A flag on the last beat of any emission of a sequence, first, middle or last,
+voids the whole sequence. The emissions after it in that sequence are
+beamformed and added as usual, and the void acts at the sequence end. Several
+flags in one sequence void it once.
+
+Which sequence is voided
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One flip-flop holds the flag from the cycle after the flagged beat is
+accepted. The next ``sequence_done`` after that voids its sequence and clears
+the flip-flop. A ``sequence_done`` in the cycle in which the beat is accepted
+is not voided by it. Sequence ends reach the sequence
+control in the order in which ingress ends them, but only once their last
+channel has been beamformed. The flag therefore voids its own sequence
+whenever every earlier sequence end has reached the sequence control by the
+time the flagged beat is accepted. This holds in two cases:
+
+- The flagged beat is at count 514 or later (word 2 of channel 2 on), which
+  includes every regular last beat. Ingress can take that beat only once the
+  beamformer has released the buffer of channel 0 of the same emission, and
+  the beamformer starts that channel only after the earlier sequence's end
+  has passed ``sequence_done``.
+- A read of ``SEQUENCES`` that returned before the flagged beat was accepted
+  already counts every earlier sequence. The counter follows ``sequence_done``
+  by two cycles.
+
+A flagged ``chan_last`` before count 514 is a framing error too, and it can
+be accepted while the end of an earlier sequence is still in the beamformer,
+for instance behind a correlation that waits on a stalled result stream. It
+then voids that earlier sequence, and its own sequence is voided only by a
+later flag. A beat that carries a flagged ``chan_last`` and a misplaced
+``chan_user[0]`` is one such case: it is accepted before the emission that it
+cuts has ended, so if the cut ends a sequence, that sequence is voided and
+not the one-beat emission's. The reference model takes each flag as its beat
+is accepted and ends sequences as ingress does, so it agrees with the block
+except when an earlier end is still in the beamformer as the flagged beat is
+accepted.
+
+At the sequence end
+~~~~~~~~~~~~~~~~~~~
+
+In the cycle in which ``sequence_done`` meets a held flag:
+
+- There is no correlation request. ``correlation_start`` stays low,
+  ``correlation_waiting`` is not set, ``write_set`` keeps its value and
+  ``previous_valid`` keeps its value.
+- ``overwrite`` is set, as at every sequence end, so the next channel that is
+  beamformed overwrites the voided set.
+- ``sequence_complete`` pulses as usual.
+- The flag is cleared and ``CONTROL.voided`` is set, as the interface note
+  states.
+
+A voided end never holds the beamformer. Its timing is that of the first
+sequence end after a main reset: the next sequence's first channel waits only
+until the end has left the lane pipeline, ``set_ready`` does not fall, and
+``chan_ready`` sees no wait from it.
+
+A void while a correlation runs takes nothing from it. The running
+correlation reads ``newest_set`` and ``previous_set``, which were taken at its
+start, and ``write_set`` moved on to the third set in that same cycle. The
+voided set is therefore never one that it reads, and the next sequence
+overwrites it at once while the correlation runs on and sends its results.
+
+A void while a correlation waits does not occur. While
+``correlation_waiting`` is high the beamformer holds the first channel, or the
+end marker, of the next sequence, so no sequence end reaches the sequence
+control until the running correlation is done and the set has rotated. A
+flagged beat accepted during the wait is held and voids the next sequence end.
+
+The next sequence that is not voided meets the rotation and defer rules of the
+base revision, with the voided sequences left out. If the correlation of the
+last two valid sequences still runs when it ends, its end defers and the
+beamformer holds the following sequence, with the same timing as in the base
+revision. A void thus moves a wait on a stalled result stream to the next
+valid sequence end.
+
+Voided sets
+~~~~~~~~~~~
+
+The table follows the sets in two runs that start at a main reset. The
+results' ``sequence_parity`` counts correlations only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sequence
+     - Flag
+     - Set written
+     - Correlation
+     - ``write_set`` after
+   * - 1
+     - A
+     - no
+     - 0
+     - none, first after reset
+     - 1
+   * -
+     - B
+     - yes
+     - 1
+     - none, voided
+     - 1
+   * -
+     - C
+     - yes
+     - 1, overwritten
+     - none, voided
+     - 1
+   * -
+     - D
+     - no
+     - 1, overwritten
+     - D with A (sets 1 and 0), parity 0
+     - 2
+   * -
+     - E
+     - no
+     - 2
+     - E with D (sets 2 and 1), parity 1
+     - 0
+   * - 2
+     - A
+     - yes
+     - 0
+     - none, voided
+     - 0
+   * -
+     - B
+     - no
+     - 0, overwritten
+     - none, no valid sequence before it
+     - 1
+   * -
+     - C
+     - no
+     - 1
+     - C with B (sets 1 and 0), parity 0
+     - 2
+
+A voided sequence leaves in its set whatever it wrote. A next sequence that
+beamforms no channel, because every emission of it was cut before a channel
+was complete, is correlated with those contents, as the base revision does
+with any set that an empty sequence finds.
+
+Resets
+~~~~~~
+
+- A main reset alone clears the held flag and ``CONTROL.voided`` with the
+  rest of the main domain. A flag taken before the reset never voids a
+  sequence after it, and flags on the beats dropped after it are ignored.
+- A ring reset alone leaves the held flag and ``CONTROL.voided`` as they are,
+  since the main domain goes on unchanged. A read of ``CONTROL`` or a
+  ``clear`` caught by the ring reset follows the ring reset rules of the
+  interface note.
+
+Cost
+~~~~
+
+The change sits mostly in the sequence control beside the accumulators'
+address and write-enable pins. It takes one flip-flop for the held flag, one
+for ``CONTROL.voided``, gates on the request, rotation and ``previous_valid``
+terms, one wire from ingress that marks a kept, accepted beat with
+``chan_last`` and the flag, and the read-back and clear of bit 2 in the
+configuration. We count about 16 gates by hand, before synthesis, against the
+limit of fewer than 60 gates and two flip-flops. The flag comes from input
+ports with 4.8 ns of input delay on the west edge. The held flag's flip-flop
+can therefore stand near ingress, so that the long wire to the sequence
+control starts at a flip-flop.

@@ -40,6 +40,10 @@ DEFAULTS = {
     DELAY_STEP: 0x4A00,
 }
 
+# Revisions and the status bit of the ECO revision
+REVISIONS = ("base", "eco")
+VOIDED = 1 << 2                     # CONTROL bit 2
+
 COUNTERS = ("FRAMING_ERRORS", "RANGE_CLAMPS", "WINDOW_CLAMPS", "SEQUENCES", "RESULTS")
 COUNTER_ADDRESSES = dict(zip((FRAMING_ERRORS, RANGE_CLAMPS, WINDOW_CLAMPS, SEQUENCES, RESULTS), COUNTERS))
 
@@ -242,7 +246,10 @@ def segment_result(newest_lines, previous_lines, segment, scale, parity):
 # TRANSACTION MODEL
 
 class VfeModel:
-    def __init__(self, delay_table=None):
+    def __init__(self, delay_table=None, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError("revision is one of %s" % ", ".join(REVISIONS))
+        self.revision = revision
         if delay_table is None:
             self.delay_table = [None] * SEEDS
         else:
@@ -274,6 +281,8 @@ class VfeModel:
         self._set = 0
         self._previous_valid = False
         self._correlations = 0
+        self._abort = False                   # a flagged last beat is waiting for its sequence end
+        self.voided = False
 
     # Register ring
 
@@ -284,6 +293,7 @@ class VfeModel:
             if address == CONTROL:
                 if value & 2:
                     self.counters = dict.fromkeys(COUNTERS, 0)
+                    self.voided = False
                 value &= 1
             elif address == SEQ_LEN:
                 value = min(MAX_SEQ_LEN, max(1, value))
@@ -311,6 +321,8 @@ class VfeModel:
         return True
 
     def ring_read(self, address):
+        if address == CONTROL and self.voided:
+            return self.registers[CONTROL] | VOIDED, False
         if address in self.registers:
             return self.registers[address], False
         if address in COUNTER_ADDRESSES:
@@ -332,12 +344,18 @@ class VfeModel:
 
     # Channel stream
 
-    def beat(self, data, first, last):
+    def beat(self, data, first, last, abort=False):
         if self._count is None:
             if not first:
                 return
             self._count = 0
-        elif first and self._count != 0:
+
+        # The flag is taken as the beat is accepted, so a beat that also cuts the emission
+        # before it voids the sequence that the cut ends.
+        if self.revision == "eco" and last and abort:
+            self._abort = True
+
+        if first and self._count != 0:
             self._saturate("FRAMING_ERRORS", 1)
             self._end_emission()
             self._count = 0
@@ -397,12 +415,19 @@ class VfeModel:
             return
 
         self.counters["SEQUENCES"] = (self.counters["SEQUENCES"] + 1) & 0xFFFF
+        self._emissions = 0
+        self._sequence_written = False
+
+        # A voided sequence keeps its set, which the next sequence overwrites.
+        if self._abort:
+            self._abort = False
+            self.voided = True
+            return
+
         if self._previous_valid:
             self._correlate()
         self._previous_valid = True
         self._set = (self._set + 1) % SETS
-        self._emissions = 0
-        self._sequence_written = False
 
     def _correlate(self):
         shift = self.registers[CORR_SHIFT]

@@ -6,7 +6,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import delay_table
 from model.vfe_model import (
-    ANGLES, CORR_SHIFT, DELAY_STEP, POINTS, SEQ_LEN, VEL_SCALE, WEIGHT_BASE, VfeModel,
+    ANGLES, CONTROL, CORR_SHIFT, DELAY_STEP, POINTS, SEQ_LEN, VEL_SCALE, VOIDED, WEIGHT_BASE, VfeModel,
     apodize, best_lag, lane_delays, operand, pack_seed, refine, score, correlate_segment, velocity,
 )
 
@@ -52,8 +52,15 @@ def emission_beats(channels):
 
 
 def send(model, beats):
-    for data, first, last in beats:
-        model.beat(data, first, last)
+    for beat in beats:
+        model.beat(*beat)
+
+
+def flagged(beats, index=-1):
+    """The beats with chan_user[1] set on one of them, the last by default."""
+    beats = list(beats)
+    beats[index] = beats[index][:3] + (True,)
+    return beats
 
 
 def correlate_lines(previous, newest, copies=1, **registers):
@@ -365,6 +372,164 @@ def test_delay_tables():
     assert delay_table.clamp_counts(delay_table.range_clamp_table())[0] > 0
     assert delay_table.clamp_counts(delay_table.window_clamp_table())[1] > 0
     assert delay_table.clamp_counts(delay_table.zero_table()) == (0, 0)
+
+
+# ECO REVISION
+
+def voided_runs():
+    """Lines of four sequences, each one point further along angle 4."""
+    sequences = []
+    for shift in range(4):
+        lines = zero_lines()
+        for point in range(64):
+            lines[4][point] = ((point + shift) * 41) % 89 - 44
+        sequences.append(lines)
+    return sequences
+
+
+def line_model(revision, sequence_length=1):
+    model = VfeModel(delay_table=line_table(), revision=revision)
+    model.ring_write(DELAY_STEP, LINE_STEP)
+    model.ring_write(SEQ_LEN, sequence_length)
+    return model
+
+
+def test_void_on_each_emission_of_a_sequence():
+    first, second, third, _ = voided_runs()
+    tripled = [[3 * value for value in line] for line in first]
+    reference = correlate_lines(tripled, [[3 * value for value in line] for line in third]).results
+
+    for aborted in range(3):
+        model = line_model("eco", 3)
+        for _ in range(3):
+            send(model, emission_beats({0: channel_samples(first)}))
+        assert model.ring_read(CONTROL) == (1, False)
+
+        # The flag on emission 0, 1 or 2 of the second sequence voids it at its end.
+        for emission in range(3):
+            beats = emission_beats({0: channel_samples(second)})
+            send(model, flagged(beats) if emission == aborted else beats)
+            if emission < 2:
+                assert model.ring_read(CONTROL) == (1, False)
+        assert model.status()["SEQUENCES"] == 2 and model.results == []
+        assert model.ring_read(CONTROL) == (1 | VOIDED, False)
+
+        # The third sequence overwrites set 1 and pairs with the first.
+        for _ in range(3):
+            send(model, emission_beats({0: channel_samples(third)}))
+        assert model.results == reference, aborted
+        assert model.accumulators[1][10 * ANGLES + 4] == 3 * third[4][10]
+        assert model.status()["SEQUENCES"] == 3 and model.status()["RESULTS"] == 4
+
+
+def test_flag_off_the_last_beat_is_ignored():
+    sequences = voided_runs()
+    reference = line_model("base")
+    for lines in sequences:
+        send(reference, emission_beats({0: channel_samples(lines)}))
+
+    # Flags on a last beat that is dropped after reset, on the first beat, in channel 0 and on
+    # beat 8,191 without chan_last change nothing.
+    model = line_model("eco")
+    send(model, emission_beats({})[1:300] + [(0, False, True, True)])
+    for lines in sequences:
+        beats = emission_beats({0: channel_samples(lines)})
+        beats[8191] = beats[8191][:2] + (False,)
+        beats = flagged(flagged(flagged(beats, 0), 200), 8191)
+        send(model, beats)
+    assert model.results == reference.results and len(model.results) == 12
+    assert model.status() == reference.status()
+    assert model.ring_read(CONTROL) == (1, False)
+
+
+def test_two_voided_sequences_in_a_row():
+    first, second, third, fourth = voided_runs()
+    model = line_model("eco")
+    send(model, emission_beats({0: channel_samples(first)}))
+    send(model, flagged(emission_beats({0: channel_samples(second)})))
+    send(model, flagged(emission_beats({0: channel_samples(third)})))
+    assert model.results == [] and model.status()["SEQUENCES"] == 3
+
+    # The fourth sequence pairs with the first, and the one after it with the fourth.
+    send(model, emission_beats({0: channel_samples(fourth)}))
+    assert model.results == correlate_lines(first, fourth).results
+    send(model, emission_beats({0: channel_samples(second)}))
+    assert model.results[4:] == [word | 1 << 23 for word in correlate_lines(fourth, second).results]
+
+    # CONTROL.clear clears the status bit with the counters.
+    assert model.ring_read(CONTROL) == (1 | VOIDED, False)
+    assert not model.ring_write(CONTROL, 3)
+    assert model.ring_read(CONTROL) == (1, False)
+    assert model.status()["SEQUENCES"] == 0
+
+
+def test_voided_first_sequence_after_reset():
+    first, second, third, _ = voided_runs()
+
+    # A main reset clears the status bit and drops the flag of a sequence still in progress.
+    model = line_model("eco")
+    send(model, flagged(emission_beats({0: channel_samples(first)})))
+    assert model.ring_read(CONTROL) == (1 | VOIDED, False)
+    model.ring_write(SEQ_LEN, 2)
+    send(model, flagged(emission_beats({0: channel_samples(second)})))
+    later = emission_beats({0: channel_samples(second)})
+    send(model, later[:3000])
+    model.main_reset()
+    model.ring_write(DELAY_STEP, LINE_STEP)
+    assert model.ring_read(CONTROL) == (1, False)
+    send(model, later[3000:])
+    send(model, emission_beats({0: channel_samples(third)}))
+    send(model, emission_beats({0: channel_samples(first)}))
+    assert model.results == correlate_lines(third, first).results
+
+    # A voided first sequence after a reset leaves the next one to fill a set only.
+    model.main_reset()
+    model.ring_write(DELAY_STEP, LINE_STEP)
+    send(model, flagged(emission_beats({0: channel_samples(first)})))
+    send(model, emission_beats({0: channel_samples(second)}))
+    assert model.results[4:] == [] and model.status()["SEQUENCES"] == 2
+    send(model, emission_beats({0: channel_samples(third)}))
+    assert model.results[4:] == correlate_lines(second, third).results
+
+
+def test_flag_that_cuts_an_emission():
+    first, second, third, _ = voided_runs()
+
+    # A flagged beat with both markers in emission 1 is taken before the cut ends sequence 1,
+    # so sequence 1 is voided and the one-beat emission after it forms sequence 2.
+    model = line_model("eco")
+    send(model, emission_beats({0: channel_samples(first)}))
+    send(model, emission_beats({0: channel_samples(second)})[:600])
+    model.beat(0, True, True, True)
+    assert model.status()["FRAMING_ERRORS"] == 2 and model.status()["SEQUENCES"] == 3
+    assert model.ring_read(CONTROL) == (1 | VOIDED, False)
+
+    # Sequence 2 beamforms no channel, so it is correlated with what the voided sequence left
+    # in set 1, and the next sequence pairs with that.
+    assert model.accumulators[1][10 * ANGLES + 4] == second[4][10]
+    assert model.results == correlate_lines(first, second).results
+    send(model, emission_beats({0: channel_samples(third)}))
+    assert model.results[4:] == [word | 1 << 23 for word in correlate_lines(second, third).results]
+
+
+def test_base_ignores_the_flag():
+    sequences = voided_runs()
+    plain = line_model("base")
+    marked = line_model("base")
+    for lines in sequences:
+        beats = emission_beats({0: channel_samples(lines)})
+        send(plain, beats)
+        send(marked, flagged(beats))
+    assert marked.results == plain.results and len(plain.results) == 12
+    assert marked.status() == plain.status()
+    assert marked.ring_read(CONTROL) == (1, False)
+
+    try:
+        VfeModel(revision="eco2")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("an unknown revision was taken")
 
 
 if __name__ == "__main__":
