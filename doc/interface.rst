@@ -430,10 +430,11 @@ the integration notes.
 ECO revision
 ------------
 
-The ECO revision has the same ports, register map and result word as the base
-revision. It reads ``chan_user[1]`` as the pulser's emission-abort flag, and a
-flag on the last beat of an emission voids the sequence that the emission
-belongs to. The base revision shows none of the differences below.
+In functional mode the ECO revision has the same ports, register map and
+result word as the base revision. It reads ``chan_user[1]`` as the pulser's
+emission-abort flag, and a flag on the beat at count 8,191 of an emission
+voids the sequence that the emission belongs to. The base revision shows none
+of the differences below.
 
 .. list-table::
    :header-rows: 1
@@ -443,9 +444,13 @@ belongs to. The base revision shows none of the differences below.
      - ECO revision
    * - ``chan_user[1]``
      - not read
-     - sampled on an accepted beat that carries ``chan_last``, at any count,
-       unless ingress drops the beat after a main reset; ignored and counted
-       nowhere on every other beat
+     - sampled on the accepted beat that ingress keeps at count 8,191, with or
+       without ``chan_last``; ignored and counted nowhere on every other beat,
+       including a ``chan_last`` that cuts an emission early
+   * - voided sequences
+     - none
+     - the sequence of each flagged beat, and every sequence after a voided
+       one up to the first that receives a channel in full
    * - result words
      - four for each correlated sequence
      - none for a voided sequence; the next sequence that is not voided is
@@ -462,10 +467,14 @@ belongs to. The base revision shows none of the differences below.
    * - ``chan_ready``
      - low while the beamformer waits for the correlator at a set change
      - a voided sequence end adds no such wait
+   * - scan chains
+     - lengths in the integration notes
+     - the two added flip-flops are on existing chains; chain lengths of the
+       ECO revision: see the integration notes
 
-The sequence that a flag voids and the timing at the sequence end are given
-in the specification (ECO revision). With the flag low on every beat that
-carries ``chan_last``, the ECO revision is the base revision.
+The timing at the sequence end is given in the specification (ECO revision).
+With the flag low on every beat at count 8,191, the ECO revision is the base
+revision in functional mode.
 
 .. list-table:: ``CONTROL`` in the ECO revision
    :header-rows: 1
@@ -490,9 +499,10 @@ carries ``chan_last``, the ECO revision is the base revision.
      - R
      - 0
      - 1 once a sequence has been voided since the last main reset or
-       ``clear``. It is set one cycle before ``SEQUENCES`` counts the voided
-       sequence. Writes to bit 2 are ignored and raise no error.
+       ``clear``. It is set in the same cycle as ``SEQUENCES`` counts the
+       voided sequence. Writes to bit 2 are ignored and raise no error.
 
-``voided`` follows the status counters' rule: whether a void in the cycle of a
-read or a ``clear`` is included is free. A main reset clears it, and a ring
-reset leaves it as it is.
+Whether a void in the cycle of a read is included is free, as for the status
+counters. A ``clear`` in the cycle in which a voided sequence is counted wins,
+so ``voided`` stays 0 and ``SEQUENCES`` does not count that sequence. A main
+reset clears ``voided``, and a ring reset leaves it as it is.

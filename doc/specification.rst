@@ -379,9 +379,9 @@ ECO revision
 ------------
 
 Both revisions ship. The base revision never reads ``chan_user[1]``. In the
-ECO revision it is the pulser's emission-abort flag, and a flag on the last
-beat of an emission voids the sequence that the emission belongs to. A voided
-sequence:
+ECO revision it is the pulser's emission-abort flag, and a flag on the regular
+last beat of an emission voids the sequence that the emission belongs to. A
+voided sequence:
 
 - leaves the set pointer where it is, so the next sequence writes the same set
   and the first channel that it beamforms overwrites it;
@@ -391,60 +391,62 @@ sequence:
 - is still counted in ``SEQUENCES``, and sets the status bit
   ``CONTROL.voided`` (bit 2).
 
-With the flag low on every beat that carries ``chan_last``, the ECO revision
-behaves exactly as the base revision, cycle for cycle, and ``CONTROL`` bit 2
-reads 0.
+In functional mode, with the flag low on every beat at count 8,191, the ECO
+revision behaves exactly as the base revision, cycle for cycle, and
+``CONTROL`` bit 2 reads 0.
 
 Sampling the flag
 ~~~~~~~~~~~~~~~~~
 
-The last beat of an emission is a beat that ingress accepts and keeps and
-that carries ``chan_last``, at any count: beat 8,191 as usual, or an earlier
-beat that ends the emission as a framing error. The flag is sampled at the
-port on that beat, in the cycle in which ``chan_valid`` and ``chan_ready`` are
-high, and ingress does not store it. The beats that ingress drops after a main
-reset, before the one that carries ``chan_user[0]``, are not kept. Ingress
-tells them from its ``synced`` flag and the first markers at the port and in
-its head and skid registers. On every other beat, beat 8,191 without
-``chan_last`` included, we ignore the flag and count it nowhere.
+The regular last beat is the beat that ingress accepts and keeps at count
+8,191, whether or not it carries ``chan_last``. The flag is read on that beat
+only. On every other beat it is ignored and counted nowhere. That includes a
+``chan_last`` that cuts an emission early, which counts only as a framing
+error, and a beat with ``chan_user[0]``, which is always beat 0. The beats that
+ingress drops after a main reset have no count, so their flags are ignored as
+well.
 
-A flag on the last beat of any emission of a sequence, first, middle or last,
-voids the whole sequence. The emissions after it in that sequence are
-beamformed and added as usual, and the void acts at the sequence end. Several
-flags in one sequence void it once.
+The flag is sampled at the port, in the cycle in which ``chan_valid`` and
+``chan_ready`` are high, and ingress does not store it. Ingress knows in that
+cycle whether the beat will be kept at count 8,191. It will be if the beat
+does not carry ``chan_user[0]`` and either:
+
+- the head register is empty and the count is 8,191, or
+- the head beat is written in that cycle at count 8,190 without ``chan_last``.
+
+A beat that goes into the skid register is never at count 8,191. The head beat
+ahead of it is then held either as a new beat 0 or at a channel start, so the
+skid beat's count is at most one more than a multiple of 256.
 
 Which sequence is voided
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
+A flag voids the sequence that its emission belongs to, whether that emission
+is the first, a middle or the last one of the sequence. The emissions after it
+in the sequence are beamformed and added as usual, and the void acts at the
+sequence end. Several flags in one sequence void it once.
+
+A sequence that ends after a voided one, with no channel received in full
+since the voided sequence's last beat, is voided too. After a void, each
+sequence whose emissions were all cut before a channel was complete is
+therefore voided, up to the first sequence that receives a channel in full.
+
 One flip-flop holds the flag from the cycle after the flagged beat is
-accepted. The next ``sequence_done`` after that voids its sequence and clears
-the flip-flop. A ``sequence_done`` in the cycle in which the beat is accepted
-is not voided by it. Sequence ends reach the sequence
-control in the order in which ingress ends them, but only once their last
-channel has been beamformed. The flag therefore voids its own sequence
-whenever every earlier sequence end has reached the sequence control by the
-time the flagged beat is accepted. This holds in two cases:
+accepted. Ingress takes a beat at count 514 or later (word 2 of channel 2 on)
+only once the beamformer has released the buffer of channel 0 of the same
+emission, and the beamformer starts that channel only after every earlier
+sequence end has passed ``sequence_done``. The flag is therefore set after
+every earlier sequence end and before its own, whatever the result stream and
+the beamformer do, and the next ``sequence_done`` is that of its own sequence.
 
-- The flagged beat is at count 514 or later (word 2 of channel 2 on), which
-  includes every regular last beat. Ingress can take that beat only once the
-  beamformer has released the buffer of channel 0 of the same emission, and
-  the beamformer starts that channel only after the earlier sequence's end
-  has passed ``sequence_done``.
-- A read of ``SEQUENCES`` that returned before the flagged beat was accepted
-  already counts every earlier sequence. The counter follows ``sequence_done``
-  by two cycles.
-
-A flagged ``chan_last`` before count 514 is a framing error too, and it can
-be accepted while the end of an earlier sequence is still in the beamformer,
-for instance behind a correlation that waits on a stalled result stream. It
-then voids that earlier sequence, and its own sequence is voided only by a
-later flag. A beat that carries a flagged ``chan_last`` and a misplaced
-``chan_user[0]`` is one such case: it is accepted before the emission that it
-cuts has ended, so if the cut ends a sequence, that sequence is voided and
-not the one-beat emission's. The reference model takes each flag as its beat
-is accepted and ends sequences as ingress does, so it agrees with the block
-except when an earlier end is still in the beamformer as the flagged beat is
-accepted.
+The flag is not cleared at the sequence end that it voids. It is cleared by
+the next ``channel_done`` while ``overwrite`` is high, in the cycle in which
+``overwrite`` falls. That is the first channel beamformed after the void,
+since ``overwrite`` stays low from the flagged beat to its sequence end. A new
+flag in the cycle of the clear wins, and the flag stays set. Every
+``sequence_done`` that meets the held flag is a void, which voids the empty
+sequences above. Without this, an empty sequence after a void would be
+correlated with the voided lines that are still in its set.
 
 At the sequence end
 ~~~~~~~~~~~~~~~~~~~
@@ -452,13 +454,19 @@ At the sequence end
 In the cycle in which ``sequence_done`` meets a held flag:
 
 - There is no correlation request. ``correlation_start`` stays low,
-  ``correlation_waiting`` is not set, ``write_set`` keeps its value and
-  ``previous_valid`` keeps its value.
+  ``correlation_waiting`` is not set, and ``write_set`` and ``previous_valid``
+  keep their values.
 - ``overwrite`` is set, as at every sequence end, so the next channel that is
   beamformed overwrites the voided set.
-- ``sequence_complete`` pulses as usual.
-- The flag is cleared and ``CONTROL.voided`` is set, as the interface note
-  states.
+- ``sequence_complete`` pulses as usual, and the flag stays held.
+
+In the next cycle ``sequence_complete`` increments ``SEQUENCES`` and, with the
+flag still held, sets ``CONTROL.voided``. The flag cannot change between the
+two cycles, because no channel ends that soon after a sequence end and a beat
+at count 8,191 of the next sequence comes only after that sequence's first
+channel. A ``clear`` in the cycle of ``sequence_complete`` wins over the set,
+as it wins over the increment of every status counter, so the voided sequence
+is then counted neither in ``SEQUENCES`` nor in ``CONTROL.voided``.
 
 A voided end never holds the beamformer. Its timing is that of the first
 sequence end after a main reset: the next sequence's first channel waits only
@@ -474,8 +482,9 @@ overwrites it at once while the correlation runs on and sends its results.
 A void while a correlation waits does not occur. While
 ``correlation_waiting`` is high the beamformer holds the first channel, or the
 end marker, of the next sequence, so no sequence end reaches the sequence
-control until the running correlation is done and the set has rotated. A
-flagged beat accepted during the wait is held and voids the next sequence end.
+control until the running correlation is done and the set has rotated.
+Ingress then runs out of channel buffers within the first three channels of an
+emission, so no flag is taken during the wait either.
 
 The next sequence that is not voided meets the rotation and defer rules of the
 base revision, with the voided sequences left out. If the correlation of the
@@ -487,7 +496,7 @@ valid sequence end.
 Voided sets
 ~~~~~~~~~~~
 
-The table follows the sets in two runs that start at a main reset. The
+The table follows the sets in three runs that start at a main reset. The
 results' ``sequence_parity`` counts correlations only.
 
 .. list-table::
@@ -547,18 +556,42 @@ results' ``sequence_parity`` counts correlations only.
      - 1
      - C with B (sets 1 and 0), parity 0
      - 2
+   * - 3
+     - A
+     - no
+     - 0
+     - none, first after reset
+     - 1
+   * -
+     - B
+     - yes
+     - 1
+     - none, voided
+     - 1
+   * -
+     - C
+     - no, cut before its first channel was complete
+     - none
+     - none, voided
+     - 1
+   * -
+     - D
+     - no
+     - 1, overwritten
+     - D with A (sets 1 and 0), parity 0
+     - 2
 
-A voided sequence leaves in its set whatever it wrote. A next sequence that
-beamforms no channel, because every emission of it was cut before a channel
-was complete, is correlated with those contents, as the base revision does
-with any set that an empty sequence finds.
+A voided sequence's lines stay in its set until the next channel is
+beamformed there with ``overwrite``. A sequence that ends before then is
+voided too (run 3), so no result is ever computed from a voided sequence's
+lines.
 
 Resets
 ~~~~~~
 
 - A main reset alone clears the held flag and ``CONTROL.voided`` with the
   rest of the main domain. A flag taken before the reset never voids a
-  sequence after it, and flags on the beats dropped after it are ignored.
+  sequence after it, not even an empty first sequence.
 - A ring reset alone leaves the held flag and ``CONTROL.voided`` as they are,
   since the main domain goes on unchanged. A read of ``CONTROL`` or a
   ``clear`` caught by the ring reset follows the ring reset rules of the
@@ -568,12 +601,25 @@ Cost
 ~~~~
 
 The change sits mostly in the sequence control beside the accumulators'
-address and write-enable pins. It takes one flip-flop for the held flag, one
-for ``CONTROL.voided``, gates on the request, rotation and ``previous_valid``
-terms, one wire from ingress that marks a kept, accepted beat with
-``chan_last`` and the flag, and the read-back and clear of bit 2 in the
-configuration. We count about 16 gates by hand, before synthesis, against the
-limit of fewer than 60 gates and two flip-flops. The flag comes from input
-ports with 4.8 ns of input delay on the west edge. The held flag's flip-flop
-can therefore stand near ingress, so that the long wire to the sequence
-control starts at a flip-flop.
+address and write-enable pins. It takes:
+
+- one flip-flop for the held flag, set by the flagged beat and cleared by
+  ``channel_done`` while ``overwrite`` is high;
+- one flip-flop for ``CONTROL.voided``, set by ``sequence_complete`` with the
+  held flag and cleared by ``clear``;
+- gates on the request, rotation and ``previous_valid`` terms;
+- the count test in ingress and one wire from ingress with the held flag;
+- the read-back and clear of bit 2 in the configuration.
+
+We count about 18 gates by hand, before synthesis: about eight in ingress for
+the count test and the flag, two for the next state of each flip-flop, and
+about six in the sequence end terms and the read-back. The count of 8,190
+shares the upper twelve bits of the existing test for 8,191. The limit is
+fewer than 60 gates and two flip-flops. The flag comes from input ports with
+4.8 ns of input delay on the west edge. The held flag's flip-flop can
+therefore stand near ingress, so that the long wire to the sequence control
+starts at a flip-flop, and its clear has the whole cycle to come back.
+
+Both flip-flops go on existing scan chains, which the layout ECO chooses, so
+those chains are longer than in the base revision. The chain lengths of the
+ECO revision are given with the hand-off in the integration notes.

@@ -281,7 +281,7 @@ class VfeModel:
         self._set = 0
         self._previous_valid = False
         self._correlations = 0
-        self._abort = False                   # a flagged last beat is waiting for its sequence end
+        self._abort = False                   # held from a flagged beat 8,191 to the next channel beamformed
         self.voided = False
 
     # Register ring
@@ -345,15 +345,11 @@ class VfeModel:
     # Channel stream
 
     def beat(self, data, first, last, abort=False):
+        """Takes one accepted beat and returns whether it was kept at count 8,191."""
         if self._count is None:
             if not first:
-                return
+                return False
             self._count = 0
-
-        # The flag is taken as the beat is accepted, so a beat that also cuts the emission
-        # before it voids the sequence that the cut ends.
-        if self.revision == "eco" and last and abort:
-            self._abort = True
 
         if first and self._count != 0:
             self._saturate("FRAMING_ERRORS", 1)
@@ -375,15 +371,22 @@ class VfeModel:
         if word == BEATS_PER_CHANNEL - 1:
             self._beamform(channel)
 
-        if last and count != BEATS_PER_EMISSION - 1:
+        # Only the regular last beat carries the flag, with or without chan_last. It is set after
+        # the channel above is beamformed, because a new flag wins over that channel's clear.
+        regular_last = count == BEATS_PER_EMISSION - 1
+        if regular_last and abort and self.revision == "eco":
+            self._abort = True
+
+        if last and not regular_last:
             self._saturate("FRAMING_ERRORS", 1)
             self._end_emission()
             self._count = 0
-        elif count == BEATS_PER_EMISSION - 1:
+        elif regular_last:
             self._end_emission()
             self._count = 0
         else:
             self._count = count + 1
+        return regular_last
 
     def _saturate(self, name, amount):
         self.counters[name] = min(0xFFFF, self.counters[name] + amount)
@@ -396,6 +399,8 @@ class VfeModel:
         samples = self._buffer
         lines = self.accumulators[self._set]
         overwrite = not self._sequence_written
+        if overwrite:
+            self._abort = False
         index = 0
         for point_taps in taps:
             for integer, fraction in point_taps:
@@ -418,9 +423,9 @@ class VfeModel:
         self._emissions = 0
         self._sequence_written = False
 
-        # A voided sequence keeps its set, which the next sequence overwrites.
+        # A voided sequence keeps its set, which the next channel beamformed overwrites. The flag
+        # stays held until then, so an empty sequence in between is voided too.
         if self._abort:
-            self._abort = False
             self.voided = True
             return
 

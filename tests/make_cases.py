@@ -262,14 +262,20 @@ class Run:
         words = self.library.emissions[emission][1]
         for beat in range(first, last + 1):
             self.queue.append((words[beat], mark_first and beat == first, mark_last and beat == last,
-                               abort and beat == last))
+                               abort and beat == last, beat == last))
         self.queued += last - first + 1
         self.op(SEND, emission, first, last, int(mark_first) | int(mark_last) << 1 | int(abort) << 2)
 
     def feed(self, count):
         while self.fed < count:
-            self.model.beat(*self.queue.popleft())
+            *beat, send_end = self.queue.popleft()
+            regular_last = self.model.beat(*beat)
             self.fed += 1
+
+            # The testbench may put a random flag on any beat but the last of a send, so an ECO
+            # run must end a send on every beat that ingress keeps at count 8,191.
+            if self.model.revision == "eco" and regular_last and not send_end:
+                raise AssertionError("%s: beat %d is kept at count 8,191 inside a send" % (self.name, self.fed))
 
     def wait_beats(self, count):
         assert count <= self.queued
@@ -902,6 +908,7 @@ def voids(library, made, table):
     run.load(table, hann_weights(0.15), [(SEQ_LEN, 2), (CORR_SHIFT, 4), (VEL_SCALE, 0x0180)])
     run.op(SET_READY, 100)
     flow = made["flow"]
+    toward = made["toward"]
 
     # Sequence 0 fills set 0. Sequence 1 is voided by its first emission, sequence 2 by its last,
     # and both write set 1, which sequence 3 overwrites and correlates with set 0.
@@ -915,96 +922,165 @@ def voids(library, made, table):
     run.send(flow[3])
     run.wait_beats(8 * BEATS)
     run.wait_results(4)
-    assert run.model.status()["SEQUENCES"] == 4
+    assert run.model.status()["SEQUENCES"] == 4 and len(run.model.results) == 4
     run.read(CONTROL)
     run.read(SEQUENCES)
     run.write(CONTROL, 3)
     run.read(CONTROL)
 
-    # Sequence 4 is voided by its middle emission. Sequence 5 has one emission with the flag on
-    # beat 4,999 and on beat 8,191 without chan_last, so it is correlated with sequence 3.
+    # A write of bit 2 neither sets the status bit nor raises an error.
+    run.write(CONTROL, 5)
+    run.read(CONTROL)
+
+    # Sequence 4 is voided by its middle emission. Sequence 5 is one emission with the flag on
+    # beat 4,999, which is ignored, and on beat 8,191 without chan_last, which voids it.
     run.write(SEQ_LEN, 3)
     run.op(RING_SYNC)
+    start = run.queued
     run.send(flow[4])
     run.send(flow[5], abort=True)
     run.send(flow[0])
     run.send(flow[4], 0, 4999, mark_last=False, abort=True)
     run.send(flow[4], 5000, LAST_BEAT, mark_first=False, mark_last=False, abort=True)
-    run.wait_beats(8 * BEATS + 1000)
+    run.wait_beats(start + BEATS + 1000)
     run.write(SEQ_LEN, 1)
     run.wait_source()
-    run.wait_results(8)
+    run.op(WAIT_CLK, 1000)
+    assert run.model.status()["SEQUENCES"] == 2 and len(run.model.results) == 4
     run.read(CONTROL)
-    results = run.finish()
-    assert len(results) == 8 and fields(results[4])["parity"] == 1
-    assert run.model.status()["SEQUENCES"] == 2 and run.model.voided
+    run.read(SEQUENCES)
 
+    # A write of bit 2 leaves a set status bit alone.
+    run.write(CONTROL, 5)
+    run.read(CONTROL)
 
-def void_stall(library, made, table):
-    run = Run("eco/void_stall", library, "eco")
-    run.load(table, hann_weights(0.25), [(SEQ_LEN, 1), (CORR_SHIFT, 4), (VEL_SCALE, 0x0200)])
+    # Sequence 6 is cut by a flagged chan_last at count 3,000, which voids nothing, and pairs
+    # with sequence 3. Sequence 7 pairs with sequence 6.
+    run.send(flow[5], 0, 3000, abort=True)
+    run.send(flow[0])
+    run.wait_source()
+    run.wait_results(12)
+    assert [fields(word)["parity"] for word in run.model.results[4::4]] == [1, 0]
+    run.write(CONTROL, 3)
+    run.op(RING_SYNC)
 
-    # With res_ready low the first two correlations fill the result FIFO and the third stops.
-    # Sequence 4 is voided while that correlation runs and must not hold the beamformer. Sequence 5
-    # pairs with sequence 3 and waits for the correlation, so chan_ready falls in sequence 6.
+    # Sequence 8 is voided. Sequence 9 is cut at count 100 with the flag low, so it beamforms
+    # no channel and is voided too. Sequence 10 overwrites set 1 and pairs with sequence 7.
+    run.send(flow[1], abort=True)
+    run.wait_source()
+    run.op(WAIT_CLK, 1000)
+    run.read(CONTROL)
+    run.write(CONTROL, 3)
+    run.op(RING_SYNC)
+    run.send(flow[2], 0, 100)
+    run.send(flow[3])
+    run.wait_source()
+    run.wait_results(16)
+    assert len(run.model.results) == 16 and fields(run.model.results[12])["parity"] == 1
+    run.read(CONTROL)
+    run.read(SEQUENCES)
+    run.write(CONTROL, 3)
+    run.op(RING_SYNC)
+
+    # With res_ready low, sequences 11 and 12 fill the result FIFO and the correlation of
+    # sequence 13 stops. Sequence 14 is voided while it runs and must not hold the beamformer.
+    # Sequence 15 pairs with sequence 13 and waits.
     run.op(SET_READY, 0)
-    toward = made["toward"]
-    for emission in toward:
-        run.send(emission, abort=emission == toward[4])
+    for emission in toward[:3]:
+        run.send(emission)
+    run.send(toward[3], abort=True)
     run.send(toward[4])
-    run.send(toward[3])
-    run.wait_beats(6 * BEATS)
+    run.wait_source()
+
+    # The beamformer now holds the end of sequence 16, which is cut at count 10 with the flag
+    # low. Sequence 17 is cut by a flagged chan_last at count 300 during the wait, which voids
+    # neither of them, and sequence 18 runs out of channel buffers.
+    run.op(WAIT_CLK, 1000)
+    run.send(toward[3], 0, 10)
+    run.send(toward[2], 0, 300, abort=True)
+    run.send(toward[1])
     run.op(STALL, 2000, 300000)
     run.op(SET_READY, 100)
     run.wait_source()
-    run.wait_results(20)
-    run.read(CONTROL)
-
-    # A ring reset leaves the status bit alone.
-    run.op(RING_RESET, 10)
+    run.wait_results(44)
     run.read(CONTROL)
     results = run.finish()
-    assert len(results) == 20 and run.model.status()["SEQUENCES"] == 7
+    status = run.model.status()
+    assert len(results) == 44 and status["SEQUENCES"] == 8 and status["FRAMING_ERRORS"] == 2, status
 
 
-def void_reset(library, made, table):
-    run = Run("eco/void_reset", library, "eco")
+def void_resets(library, made, table):
+    run = Run("eco/void_resets", library, "eco")
     settings = [(CORR_SHIFT, 4), (VEL_SCALE, 0x0200)]
-    run.load(table, hann_weights(0.2), [(SEQ_LEN, 1)] + settings)
+    weights = hann_weights(0.2)
+    run.load(table, weights, [(SEQ_LEN, 1)] + settings)
     run.op(SET_READY, 100)
     toward = made["toward"]
 
-    # The first sequence after reset is voided, so the second only fills a set.
+    # The first sequence after power-up is voided, so the second only fills a set.
     run.send(toward[0], abort=True)
     run.send(toward[1])
     run.send(toward[2])
     run.wait_beats(3 * BEATS)
     run.wait_results(4)
     run.read(CONTROL)
+    run.write(CONTROL, 3)
+    run.read(CONTROL)
 
-    # A main reset in the second emission of a flagged sequence drops the flag, and the flag on
-    # the dropped last beat after it is ignored.
+    # A ring reset in the second emission of a flagged sequence leaves the held flag, which
+    # voids the sequence at its end. The next sequence pairs with the third.
     run.write(SEQ_LEN, 2)
     run.op(RING_SYNC)
     run.send(toward[3], abort=True)
+    run.send(toward[4])
+    run.wait_beats(4 * BEATS + 2000)
+    run.op(RING_RESET, 10)
+    run.read(CONTROL)
+    run.wait_source()
+    run.op(WAIT_CLK, 1000)
+    run.read(CONTROL)
+    run.read(SEQUENCES)
+
+    # A second ring reset leaves the status bit set.
+    run.op(RING_SYNC)
+    run.op(RING_RESET, 10)
+    run.read(CONTROL)
+    run.send(toward[0])
+    run.send(toward[1])
+    run.wait_source()
+    run.wait_results(8)
+    assert run.model.voided
+
+    # A main reset in the second emission of a flagged sequence drops the held flag and clears
+    # the status bit. The flag on the last beat, which ingress drops after the reset, is ignored.
+    run.send(toward[3], abort=True)
     run.send(toward[4], abort=True)
-    run.wait_beats(4 * BEATS + 3000)
+    run.wait_beats(8 * BEATS + 3000)
     run.main_reset(40)
     run.op(WAIT_MAIN_RESET)
+    run.op(RING_IDLE, 18)
     run.read(CONTROL)
-    for channel, weight in enumerate(hann_weights(0.2)):
+    for channel, weight in enumerate(weights):
         run.write(WEIGHT_BASE + channel, weight)
     for address, value in settings:
         run.write(address, value)
     run.op(RING_SYNC)
     run.wait_source()
 
-    # Neither flag voids the first two sequences after the reset.
+    # The first sequence after the reset is one beat with both markers and the flag, at count 0.
+    # The flag is ignored and no flag is held, so this empty sequence is not voided and the next
+    # one pairs with what set 0 still holds.
+    run.send(toward[2], 0, 0, abort=True)
     run.send(toward[0])
     run.send(toward[1])
     run.wait_source()
+    run.wait_results(16)
+    run.op(WAIT_CLK, 200)
+    run.read(CONTROL)
     results = run.finish()
-    assert len(results) == 8 and not run.model.voided
+    status = run.model.status()
+    assert len(results) == 16 and not run.model.voided, status
+    assert status["SEQUENCES"] == 3 and status["FRAMING_ERRORS"] == 1, status
 
 
 def eco_cases(library, made, table):
@@ -1014,8 +1090,7 @@ def eco_cases(library, made, table):
     if ECO_CASES.exists():
         shutil.rmtree(ECO_CASES)
     voids(library, made, table)
-    void_stall(library, made, table)
-    void_reset(library, made, table)
+    void_resets(library, made, table)
     assert (len(library.emissions), len(library.tables)) == shared, "an ECO run needs a file that the base cases lack"
 
 

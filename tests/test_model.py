@@ -422,24 +422,88 @@ def test_void_on_each_emission_of_a_sequence():
         assert model.status()["SEQUENCES"] == 3 and model.status()["RESULTS"] == 4
 
 
-def test_flag_off_the_last_beat_is_ignored():
+def test_flag_off_beat_8191_is_ignored():
     sequences = voided_runs()
     reference = line_model("base")
     for lines in sequences:
         send(reference, emission_beats({0: channel_samples(lines)}))
 
-    # Flags on a last beat that is dropped after reset, on the first beat, in channel 0 and on
-    # beat 8,191 without chan_last change nothing.
+    # Flags on a last beat that is dropped after reset, on the first beat and in channel 0
+    # change nothing.
     model = line_model("eco")
     send(model, emission_beats({})[1:300] + [(0, False, True, True)])
     for lines in sequences:
         beats = emission_beats({0: channel_samples(lines)})
-        beats[8191] = beats[8191][:2] + (False,)
-        beats = flagged(flagged(flagged(beats, 0), 200), 8191)
-        send(model, beats)
+        send(model, flagged(flagged(beats, 0), 200))
     assert model.results == reference.results and len(model.results) == 12
     assert model.status() == reference.status()
     assert model.ring_read(CONTROL) == (1, False)
+
+
+def test_flag_on_beat_8191_without_chan_last():
+    first, second, third, _ = voided_runs()
+    doubled = [[[2 * value for value in line] for line in lines] for lines in (first, third)]
+
+    # Beat 8,191 ends the emission without chan_last, and its flag voids the sequence.
+    for aborted in range(2):
+        model = line_model("eco", 2)
+        for _ in range(2):
+            send(model, emission_beats({0: channel_samples(first)}))
+        for emission in range(2):
+            beats = emission_beats({0: channel_samples(second)})
+            beats[8191] = beats[8191][:2] + (False,)
+            send(model, flagged(beats) if emission == aborted else beats)
+        assert model.status()["SEQUENCES"] == 2 and model.status()["FRAMING_ERRORS"] == 0
+        assert model.results == [] and model.ring_read(CONTROL) == (1 | VOIDED, False)
+
+        for _ in range(2):
+            send(model, emission_beats({0: channel_samples(third)}))
+        assert model.results == correlate_lines(*doubled).results, aborted
+
+
+def test_empty_sequence_after_a_void():
+    first, second, third, fourth = voided_runs()
+
+    # The voided sequence's lines stay in set 1, and the empty sequence after it is voided too.
+    model = line_model("eco")
+    send(model, emission_beats({0: channel_samples(first)}))
+    send(model, flagged(emission_beats({0: channel_samples(second)})))
+    assert model.status()["SEQUENCES"] == 2 and model.ring_read(CONTROL) == (1 | VOIDED, False)
+    assert not model.ring_write(CONTROL, 3)
+    send(model, emission_beats({})[:100] + [(0, False, True)])
+    assert model.status() == {"FRAMING_ERRORS": 1, "RANGE_CLAMPS": 0, "WINDOW_CLAMPS": 0,
+                              "SEQUENCES": 1, "RESULTS": 0}
+    assert model.ring_read(CONTROL) == (1 | VOIDED, False)
+    assert model.accumulators[1][10 * ANGLES + 4] == second[4][10] and model.results == []
+
+    # One channel received in full clears the flag, and its lines pair with the first sequence.
+    beats = emission_beats({0: channel_samples(third)})[:301]
+    beats[300] = beats[300][:2] + (True,)
+    send(model, beats)
+    assert model.results == correlate_lines(first, third).results
+
+    # An empty sequence after a valid one pairs with what its set holds, as in the base revision.
+    assert not model.ring_write(CONTROL, 3)
+    send(model, emission_beats({0: channel_samples(fourth)}))
+    send(model, emission_beats({})[:100] + [(0, False, True)])
+    assert model.ring_read(CONTROL) == (1, False) and model.status()["SEQUENCES"] == 2
+    assert model.results[8:] == correlate_lines(fourth, first).results
+
+
+def test_main_reset_drops_a_held_flag():
+    first, second, third, _ = voided_runs()
+    model = line_model("eco")
+    send(model, emission_beats({0: channel_samples(first)}))
+    send(model, flagged(emission_beats({0: channel_samples(second)})))
+    model.main_reset()
+    model.ring_write(DELAY_STEP, LINE_STEP)
+
+    # The empty sequence after the reset is not voided. It leaves set 0 as it was, and the next
+    # sequence pairs with those lines.
+    send(model, emission_beats({})[:100] + [(0, False, True)])
+    assert model.ring_read(CONTROL) == (1, False) and model.status()["SEQUENCES"] == 1
+    send(model, emission_beats({0: channel_samples(third)}))
+    assert model.results == correlate_lines(first, third).results
 
 
 def test_two_voided_sequences_in_a_row():
@@ -493,23 +557,37 @@ def test_voided_first_sequence_after_reset():
 
 
 def test_flag_that_cuts_an_emission():
-    first, second, third, _ = voided_runs()
+    first, second, third, fourth = voided_runs()
+    cases = []
 
-    # A flagged beat with both markers in emission 1 is taken before the cut ends sequence 1,
-    # so sequence 1 is voided and the one-beat emission after it forms sequence 2.
-    model = line_model("eco")
-    send(model, emission_beats({0: channel_samples(first)}))
-    send(model, emission_beats({0: channel_samples(second)})[:600])
-    model.beat(0, True, True, True)
-    assert model.status()["FRAMING_ERRORS"] == 2 and model.status()["SEQUENCES"] == 3
-    assert model.ring_read(CONTROL) == (1 | VOIDED, False)
+    # Sequence two is cut at count 10 with the flag low, and sequence three by a flagged
+    # chan_last at count 300, which is a framing error and no void.
+    beats = emission_beats({0: channel_samples(first)})
+    beats += emission_beats({0: channel_samples(second)})[:11]
+    beats[-1] = beats[-1][:2] + (True,)
+    cut = emission_beats({0: channel_samples(third)})[:301]
+    beats += flagged(cut[:300] + [cut[300][:2] + (True,)])
+    beats += emission_beats({0: channel_samples(fourth)})
+    cases.append((beats, 2, 4, 8, correlate_lines(third, fourth).results))
 
-    # Sequence 2 beamforms no channel, so it is correlated with what the voided sequence left
-    # in set 1, and the next sequence pairs with that.
-    assert model.accumulators[1][10 * ANGLES + 4] == second[4][10]
-    assert model.results == correlate_lines(first, second).results
-    send(model, emission_beats({0: channel_samples(third)}))
-    assert model.results[4:] == [word | 1 << 23 for word in correlate_lines(second, third).results]
+    # A flagged beat with both markers cuts an emission at count 5,000 and forms a sequence of
+    # one beat. Neither sequence is voided.
+    beats = emission_beats({0: channel_samples(first)})
+    beats += emission_beats({0: channel_samples(second)})[:5000]
+    beats.append((0, True, True, True))
+    beats += emission_beats({0: channel_samples(third)})
+    cases.append((beats, 2, 4, 0, correlate_lines(first, second).results))
+
+    for beats, errors, sequences, known, expected in cases:
+        model = line_model("eco")
+        reference = line_model("base")
+        send(model, beats)
+        send(reference, beats)
+        assert model.status() == reference.status()
+        assert model.status()["FRAMING_ERRORS"] == errors and model.status()["SEQUENCES"] == sequences
+        assert model.results == reference.results and len(model.results) == 4 * (sequences - 1)
+        assert model.results[known:known + 4] == expected
+        assert model.ring_read(CONTROL) == (1, False)
 
 
 def test_base_ignores_the_flag():
