@@ -131,6 +131,39 @@ layout-figures: $(BUILD)/6_final.odb
 	grep -E "^Figure|^Macro clock skew: worst" $(BUILD)/reports/layout_figures.rpt
 	grep -A8 -E "^Clock (clk|ring_clk)" $(BUILD)/reports/layout_figures.rpt
 
+# The worst setup and hold paths of a sign-off run for its record, and the SRAM paths, which
+# its reports do not hold, from a timing session of each mode and corner.
+SIGNOFF_OUT ?= build/signoff_full
+RECORD_RUN ?=
+.PHONY: timing-record
+timing-record: $(SRAM_LIBS)
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/timing_record.py $(SIGNOFF_OUT) $(if $(RECORD_RUN),--run '$(RECORD_RUN)') \
+	  --liberty ss_100C_1v60=$(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --liberty ff_n40C_1v95=$(CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	  $(foreach lib,$(SRAM_LIBS),--sram-lib $(lib)) \
+	  --sdc func=$(FUNC_SDC) --sdc shift=constraints/$(DESIGN)_shift.sdc \
+	  --session '$(call layout_script,{script})' --script flow/sram_paths.tcl \
+	  --work $(BUILD)/reports/timing_record --out $(BUILD)/reports/timing_record.rst
+
+# Every cell that synthesis did not make, by the nets it serves and the stage that made it, with
+# the sign-off's power where a sign-off has run on this build.
+CENSUS_ODB ?= $(BUILD)/6_final.odb
+CENSUS_REPORT ?= $(BUILD)/reports/buffer_census.rpt
+CENSUS_POWER ?= build/signoff_full/power/instances.tsv
+CENSUS_STAGES := 2_1_floorplan 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_final
+.PHONY: buffer-census
+buffer-census: $(CENSUS_ODB)
+	@mkdir -p $(dir $(CENSUS_REPORT))
+	ODB_FILE=$(CENSUS_ODB) SYNTH_NETLIST=$(BUILD)/synth.v SDC=$(FLOW_SDC) SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_VIEW_LIBS)" \
+	  $(if $(wildcard $(CENSUS_ODB:.odb=.spef)),SPEF=$(CENSUS_ODB:.odb=.spef),PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd) \
+	  STAGE_DEFS="$(wildcard $(foreach stage,$(CENSUS_STAGES),$(BUILD)/$(stage).def))" \
+	  $(if $(wildcard $(CENSUS_POWER)),POWER_TABLE=$(CENSUS_POWER)) CELLS_TSV=$(CENSUS_REPORT:.rpt=.tsv) \
+	  $(call layout_script,flow/buffer_census.tcl) > $(CENSUS_REPORT) 2>&1 \
+	  || { tail -20 $(CENSUS_REPORT); exit 1; }
+	sed -n '/^Class/,/^Census: power/p' $(CENSUS_REPORT)
+	grep -E "^Census: .*(resized|scan chains|hold)" $(CENSUS_REPORT)
+
 # SIGN-OFF
 # From the sources to the GDS, then the project's own checks on the final block and the whole
 # sign-off command. Run one at a time: it takes most of the machine's memory.
@@ -140,6 +173,7 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) reset-x RESETX_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) layout-figures
 	signoff run signoff/$(DESIGN).toml --out build/signoff_full $(SIGNOFF_ARGS)
+	$(MAKE) timing-record SIGNOFF_OUT=build/signoff_full
 
 # HAND-OFF
 # GDS, abstract LEF, netlist, and Liberty and SPEF at the slow and fast corners, each corner in
