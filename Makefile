@@ -196,6 +196,18 @@ handoff: $(BUILD)/6_final.gds
 	  test -s $(HANDOFF)/$$view || { echo "hand-off: $$view missing"; exit 1; }; done
 	ls -l $(HANDOFF)
 
+# Nets across each cut of the middle channel, by the unit that drives them, and a picture of the
+# global router's congested cells.
+CUTS_ODB ?= $(BUILD)/5_1_grt.odb
+.PHONY: channel-cuts
+channel-cuts: $(CUTS_ODB) $(SRAM_LEFS)
+	@mkdir -p $(BUILD)/reports
+	ODB_FILE=$(CUTS_ODB) $(call layout_script,flow/channel_cuts.tcl) > $(BUILD)/reports/channel_cuts.rpt 2>&1 \
+	  || { tail -20 $(BUILD)/reports/channel_cuts.rpt; exit 1; }
+	grep -A100 "^Cut x" $(BUILD)/reports/channel_cuts.rpt
+	$(PYTHON_EXE) scripts/congestion_picture.py $(CUTS_ODB:.odb=.def) $(BUILD)/reports/congestion.rpt \
+	  $(BUILD)/reports/congestion.png
+
 # A global route of the placed design, to read the congestion in the middle channel.
 .PHONY: route-trial
 route-trial: $(BUILD)/3_5_place_dp.odb

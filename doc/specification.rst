@@ -323,10 +323,106 @@ sample store, the window, crossbar, lanes and correlator in the channel at the
 mouths of the accumulator gaps, and the peak unit and result FIFO to the east.
 The image bus enters at mid-height on the west and leaves on the east. Ring,
 clock, reset and scan pins are on the north edge over the gap between
-``u_sample_lo`` and ``u_sample_hi``.
+``u_sample_hi`` and ``u_acc0``.
 
-The placed figures, the outline and the channel height are in the run records
-and in the README's table, with the run that measured each.
+Channel arithmetic
+~~~~~~~~~~~~~~~~~~
+
+Only met1 and met3 run west to east below met5, and the SRAMs block met1 to
+met3 over their area, so every net with pins on both sides of a vertical cut
+crosses it inside the channel. Where a turned 512x32 (683.1 um) faces a turned
+256x32 (479.8 um), the channel is 394 um tall at 1.49:1 and 349 um at 1.6:1.
+It is about 550 um where two 256x32 face each other, in a section about 500 um
+long near the middle.
+
+A micron of channel height holds 1.47 met3 tracks (0.68 um pitch) and 2.94 met1
+tracks (0.34 um), but the rails and the cells' pins leave the global router
+about 73% of met1, so about 3.6 horizontal tracks a micron. With a reserve of
+r for the detailed router a section of height h offers (1 - r) x 3.6 x h
+tracks. A net across a cut takes 1.32 tracks on average, the share that
+Steiner branches and detours add: run 10 needed 1,338 tracks for 1,016 nets
+across a 394 um section (61 over at r = 0.1). A 349 um section therefore
+carries about 850 nets at r = 0.1 and 900 at r = 0.05, and a 394 um section
+about 970 and 1,020.
+
+``make channel-cuts`` counts the nets across each cut by the unit that drives
+them. On the 1.6:1 outline with the run 10 set-up (runs/12) the worst cuts of
+the two narrow sections carried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit driving the net
+     - West, x = 808 um
+     - East, x = 1,608 um
+   * - beamformer (window, crossbar, lanes, delay generator)
+     - 591
+     - 48
+   * - correlator
+     - 30
+     - 329
+   * - peak unit
+     - 0
+     - 266
+   * - image bus
+     - 129
+     - 129
+   * - clock tree
+     - 39
+     - 84
+   * - accumulator pin flops and port logic
+     - 58
+     - 74
+   * - delay-table pin flops
+     - 67
+     - 36
+   * - ring node, bridge and registers
+     - 56
+     - 0
+   * - other
+     - 8
+     - 1
+   * - total
+     - 978
+     - 967
+
+Only part of this is set by the data flow: the image bus (128 bits and valid,
+in exactly two register stages), the SRAM read data and the accumulators'
+read and write data (384 bits between the lanes and their macros, more where a
+lane's 24-bit word is split over two macros, as lanes 1, 2, 5 and 6 are).
+The rest follows from where the placer puts each unit along the channel. The
+beamformer spread over 900 um of the west section and the correlator and
+peak unit over the east one, so their own wide buses crossed the narrow
+sections many times over.
+
+Three attempts to bring the 1.6:1 outline under the bound are recorded in
+runs/12: the units held in the wide section by placement regions, the
+beamformer alone held there, and fewer cells in the narrow sections (no
+padding in global placement, a smaller reserve). None gave a global route
+without overflow on which we could rely, so the outline stays at 1.49:1. For
+it we plan for at most about 1,000 nets across a narrow cut:
+
+- The router keeps back 5% of met1, met2 and met4 and none of met3. The
+  detailed router routed a 1.6:1 trial clean on that.
+- The clock enters over its gap and runs as one trunk along the channel
+  (Clock tree).
+- Global placement pads cells by two sites a side and keeps none of the
+  buffering that timing-driven placement tries on the way (runs/11).
+
+The gaps between the macros of a band share the band's spare width, 314 um at
+1.49:1, in the ratios of ``flow/plan.tcl``. A gap that two accumulator ports
+face carries about 150 pins, for which 55 um of met2 and met4 serve at the
+same reserve and factor. The pin gap after ``u_sample_hi`` also carries the
+north pins and the sample store's port 1 (window reads), whose address and
+clock pins stand at the macro's north end, 683 um from the channel.
+
+ECO room
+~~~~~~~~
+
+The ECO adds fewer than 60 gates and two flops beside ``u_seqctl``. Every
+legalization pads the cells of ``u_seqctl`` by four sites each side
+(``flow/eco_room.tcl``), which keeps about 10 um2 free beside each of its
+cells, 590 um2 in all (59 cells), room for about 100 small gates.
 
 Power grid
 ----------
