@@ -91,10 +91,10 @@ $(eval $(call layout_stage,2_3_floorplan_tapcell,$(BUILD)/2_2_floorplan_macro.od
 $(eval $(call layout_stage,2_4_floorplan_pdn,$(BUILD)/2_3_floorplan_tapcell.odb,flow/grid.tcl flow/macro_straps.tcl flow/check_grid.tcl flow/plan.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call layout_stage,3_3_place_gp,$(BUILD)/2_4_floorplan_pdn.odb,flow/scan_stitch.tcl flow/check_constraints.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call layout_stage,3_4_place_resized,$(BUILD)/3_3_place_gp.odb,flow/repair.tcl,do-3_4_place_resized))
-$(eval $(call layout_stage,3_5_place_dp,$(BUILD)/3_4_place_resized.odb,flow/gap_clear.tcl flow/check_place.tcl flow/check_constraints.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call layout_stage,3_5_place_dp,$(BUILD)/3_4_place_resized.odb,flow/gap_clear.tcl flow/eco_room.tcl flow/unit_labels.tcl flow/check_place.tcl flow/check_constraints.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
 
-$(eval $(call layout_stage,4_1_cts,$(BUILD)/3_5_place_dp.odb $(SDC_FILES),flow/clock_tree.tcl flow/post_tree.tcl flow/macro_clock_skew.tcl,do-4_1_cts do-4_cts))
-$(eval $(call layout_stage,5_1_grt,$(BUILD)/4_1_cts.odb,flow/route_layers.tcl flow/antennas.tcl,do-5_1_grt))
+$(eval $(call layout_stage,4_1_cts,$(BUILD)/3_5_place_dp.odb $(SDC_FILES),flow/clock_tree.tcl flow/clock_structure.tcl flow/plan.tcl flow/eco_room.tcl flow/unit_labels.tcl flow/post_tree.tcl flow/scan_restitch.tcl flow/clock_balance.tcl flow/macro_pins.tcl flow/macro_clock_skew.tcl,do-4_1_cts do-4_cts))
+$(eval $(call layout_stage,5_1_grt,$(BUILD)/4_1_cts.odb,flow/route_layers.tcl flow/eco_room.tcl flow/unit_labels.tcl flow/antennas.tcl,do-5_1_grt))
 $(eval $(call layout_stage,5_2_route,$(BUILD)/5_1_grt.odb,flow/route_repair.tcl,do-5_2_route))
 $(eval $(call layout_stage,5_3_fillcell,$(BUILD)/5_2_route.odb,flow/slew_eco.tcl flow/route_repair.tcl,do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call layout_stage,6_final,$(BUILD)/5_3_fillcell.odb,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))

@@ -35,6 +35,7 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 \
 # FLOORPLAN
 # The outline step sized the core for 45% of cells in the core less macros and halos, with a
 # long side 1.5 times the short one. The outline is frozen at what it gave on the frozen RTL.
+# Three attempts at 1.6:1 in the same area left the global route over capacity (runs/12).
 export OUTLINE_UTILIZATION = 0.45
 export OUTLINE_ASPECT = 1.5
 export DIE_AREA = 0 0 2356.120 1577.600
@@ -55,6 +56,9 @@ export PLACE_DENSITY = 0.55
 # Two sites of padding each side in global placement spread the crossbar and the channel's
 # wide buses; legalization packs them again.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+# Placement keeps none of the repair that timing-driven global placement tries on the way, which
+# was mostly buffering of paths with slack left (runs/11).
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/gap_clear.tcl
@@ -77,8 +81,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_tree.tcl
 export MODE_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.05
+# The SDC's 50 ps hold uncertainty is the hold margin. A margin of zero or more still pads every
+# endpoint that meets it narrowly (runs/11), so the flow's own margin is just below zero.
+export HOLD_SLACK_MARGIN = -0.001
 export SETUP_SLACK_MARGIN = 0.05
+# Scan chains are stitched again by clock leaf after the tree, a leaf split where its flops
+# lie more than 40 um apart.
+export SCAN_LEAF_SPLIT_UM = 40
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
