@@ -291,3 +291,6 @@ ci:
 .PHONY: picture
 picture: $(BUILD)/6_final.def $(SRAM_LEFS)
 	$(PYTHON_EXE) scripts/layout_picture.py --routing $(BUILD)/6_final.def doc/layout.png
+
+# ECO REVISION
+include eco/eco.mk

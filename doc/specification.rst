@@ -541,8 +541,11 @@ the next ``channel_done`` while ``overwrite`` is high, in the cycle in which
 since ``overwrite`` stays low from the flagged beat to its sequence end. A new
 flag in the cycle of the clear wins, and the flag stays set. Every
 ``sequence_done`` that meets the held flag is a void, which voids the empty
-sequences above. Without this, an empty sequence after a void would be
-correlated with the voided lines that are still in its set.
+sequences above, except one that comes in the same cycle as the clearing
+``channel_done``: that sequence has received a channel in full, so it is not
+void (one channel cut by ``chan_last`` on its last word is such a case).
+Without the held flag, an empty sequence after a void would be correlated with
+the voided lines that are still in its set.
 
 At the sequence end
 ~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,128 @@
+# ECO REVISION
+# The ECO revision is the frozen base RTL with eco/vfe_eco.patch applied. It is built in a folder
+# of its own by the base rules, run again with that folder as BUILD.
+ECO_BUILD := build/vfe_eco
+ECO_PATCH := eco/vfe_eco.patch
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vfe_eco.json"))["files"]))')
+
+# PATCHED RTL
+# Every base file is copied afresh, so a file that the patch no longer touches is the base one.
+# A hunk that does not match exactly fails the target.
+apply_patch = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(1) < $(2)
+
+$(ECO_RTL_FILES) &: $(ECO_PATCH) $(wildcard rtl/*.sv)
+	rm -rf $(ECO_BUILD)/patched
+	mkdir -p $(ECO_BUILD)/patched
+	cp -r rtl $(ECO_BUILD)/patched/
+	$(call apply_patch,$(ECO_BUILD)/patched,$(ECO_PATCH))
+	rm -rf $(ECO_BUILD)/rtl
+	mv $(ECO_BUILD)/patched/rtl $(ECO_BUILD)/rtl
+	rmdir $(ECO_BUILD)/patched
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL_FILES)
+
+# SYNTHESIS
+.PHONY: eco-synth
+eco-synth: $(ECO_RTL_FILES)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+
+# GATE AND FLIP-FLOP COUNT
+# The base revision is synthesized beside the ECO one by the same rule. New flip-flops are found
+# by name, since synthesis keeps every register's name. The ECO revision with the flag low is the
+# base revision, so a gate belongs to the patch when holding chan_user[1] low (and with it the new
+# registers at their reset value) changes what the gate computes or leaves it unused. Comparing
+# the two netlists' cell counts would not do: synthesis redraws whole modules around a small
+# change, by far more cells than the patch holds.
+ECO_GATES := 60
+ECO_FLOPS := 2
+ECO_LIBS := $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(foreach sram,$(SRAMS),$(ECO_BUILD)/views/$(sram)_TT_1p8V_25C.lib)
+ECO_COUNT = python3 scripts/eco_count.py $(foreach lib,$(ECO_LIBS),--lib $(lib)) --tie 'chan_user[1]=0' \
+  --gates $(ECO_GATES) --flops $(ECO_FLOPS) --base $(ECO_BUILD)/base/synth.v
+
+.PHONY: eco-base-synth eco-count eco-count-bad
+eco-base-synth:
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD)/base
+
+eco-count: eco-synth eco-base-synth
+	@$(ECO_COUNT) --eco $(ECO_BUILD)/synth.v > $(ECO_BUILD)/count.txt; status=$$?; \
+	  cat $(ECO_BUILD)/count.txt; exit $$status
+
+# The count must refuse a patch that registers the abort beat in ingress, a third flip-flop.
+ECO_BAD := $(ECO_BUILD)/bad
+eco-count-bad: $(ECO_RTL_FILES) eco-base-synth
+	rm -rf $(ECO_BAD)/rtl
+	mkdir -p $(ECO_BAD)
+	cp -r $(ECO_BUILD)/rtl $(ECO_BAD)/rtl
+	$(call apply_patch,$(ECO_BAD),tests/cases/eco_third_flop.patch)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BAD) RTL_FILES="$(subst $(ECO_BUILD)/rtl/,$(ECO_BAD)/rtl/,$(ECO_RTL_FILES))"
+	@if $(ECO_COUNT) --eco $(ECO_BAD)/synth.v > $(ECO_BAD)/count.txt; then \
+	  cat $(ECO_BAD)/count.txt; echo "eco count passed a patch with a third flip-flop"; exit 1; fi
+	@cat $(ECO_BAD)/count.txt
+	@grep -Eq '^flip-flops +3 .*FAIL$$' $(ECO_BAD)/count.txt \
+	  || { echo "eco count failed the third flip-flop for another reason"; exit 1; }
+	@echo "eco count refused the third flip-flop, as expected"
+
+# LAYOUT ECO
+# The ECO is laid into the base revision's routed database by a script, not by a new place and
+# route. ECO_BASE is the base build that it starts from. The base rules, run again for the ECO's
+# synthesis, name layout stages in the ECO's folder too, so these rules stand only in a run of
+# the base folder.
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+ECO_BASE ?= build/vfe
+ECO_VIEW_LIBS := $(foreach sram,$(SRAMS),$(ECO_BUILD)/views/$(sram)_TT_1p8V_25C.lib)
+ECO_SLOW_LIBS := $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_VIEW_LIBS)
+ECO_FAST_LIBS := $(CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ECO_VIEW_LIBS)
+flow_setting = $(patsubst $(1):%,%,$(shell $(FLOW_MAKE) -s print-$(1)))
+
+# The registers whose next state changed and their cones, as a Tcl patch for the layout
+$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/synth.v $(ECO_BASE)/synth.v $(ECO_BASE)/6_final.v scripts/eco_cones.py scripts/eco_count.py
+	python3 scripts/eco_cones.py $(foreach lib,$(ECO_LIBS),--lib $(lib)) --tie 'chan_user[1]=0' \
+	  --base $(ECO_BASE)/synth.v --eco $(ECO_BUILD)/synth.v --layout $(ECO_BASE)/6_final.v --out $@ > $(ECO_BUILD)/cones.txt \
+	  || { cat $(ECO_BUILD)/cones.txt; rm -f $@; exit 1; }
+	grep "^ECO cones" $(ECO_BUILD)/cones.txt
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/cones.tcl $(ECO_BASE)/6_final.odb eco/eco_layout.tcl
+	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
+	BASE_ODB=$(ECO_BASE)/6_final.odb ECO_PATCH=$(ECO_BUILD)/cones.tcl OUT_DIR=$(ECO_BUILD) \
+	  REPORTS_DIR=$(ECO_BUILD)/reports SDC=$(FLOW_SDC) SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
+	  RC_RULES=$(RC_RULES) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	  DONT_USE_CELLS="$(call flow_setting,DONT_USE_CELLS)" FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
+	  $(call layout_script,eco/eco_layout.tcl) > $(ECO_BUILD)/logs/eco_layout.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD)/logs/eco_layout.log; exit 1; }
+	grep "^ECO: " $(ECO_BUILD)/logs/eco_layout.log | cut -c1-300
+
+# the DEF, netlist and SDC come with the database
+$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.sdc: $(ECO_BUILD)/6_final.odb ;
+
+# The GDS is merged by the flow's own step, which reads the DEF in the ECO's folder.
+$(ECO_BUILD)/6_final.gds: BUILD = $(ECO_BUILD)
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def
+	$(FLOW_MAKE) do-gds
+	$(PYTHON_EXE) scripts/pin_datatype.py $@
+
+.PHONY: eco-layout eco-timing
+eco-layout: eco-synth
+	$(MAKE) --no-print-directory $(ECO_BUILD)/6_final.gds
+
+# Setup and hold of the base and the ECO layout in the func mode, on extracted parasitics
+eco_timing = ODB_FILE=$(1)/6_final.odb OUT=$(ECO_BUILD)/reports/$(2) SDC=$(FUNC_SDC) \
+  SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" RC_RULES=$(RC_RULES) \
+  $(call layout_script,eco/eco_timing.tcl) > $(ECO_BUILD)/reports/$(2)_timing.rpt 2>&1 \
+  || { tail -20 $(ECO_BUILD)/reports/$(2)_timing.rpt; exit 1; }
+eco-timing: $(ECO_BUILD)/6_final.odb
+	$(call eco_timing,$(ECO_BASE),base)
+	$(call eco_timing,$(ECO_BUILD),eco)
+	grep -H "^Timing:" $(ECO_BUILD)/reports/base_timing.rpt $(ECO_BUILD)/reports/eco_timing.rpt
+
+# EQUIVALENCE OF THE ECO LAYOUT
+# The netlist written from the ECO database against the patched RTL. The chains drive scan_out,
+# which the RTL ties low, so those ports are taken off both sides.
+$(ECO_BUILD)/layout_reference.v: $(ECO_RTL_FILES)
+	$(call reference,$@,$(ECO_RTL_FILES),--remove-port scan_out)
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_BUILD)/6_final.v $(ECO_BUILD)/layout_reference.v
+	$(call equivalence,--build $(ECO_BUILD)/layout_equivalence --top $(DESIGN) --clock clk --clock ring_clk \
+	  --constant scan_en=0 --reset rst_n=0 --reset ring_rst_n=0 --remove-port scan_out \
+	  --libs "$(ECO_SLOW_LIBS)" --reference $(ECO_BUILD)/layout_reference.v --netlist $(ECO_BUILD)/6_final.v)
+endif
