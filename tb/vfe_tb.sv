@@ -17,7 +17,7 @@ module vfe_tb;
   localparam logic [7:0] OP_RING_RESET = 8'h09;         // ring cycles held
   localparam logic [7:0] OP_PACKET_RING_RESET = 8'h0A;  // address and write bit 16, data, ns after address word, cycles held
   localparam logic [7:0] OP_WRITE_MAIN_RESET = 8'h0B;   // address, data, clk cycles after data word, cycles held
-  localparam logic [7:0] OP_SEND = 8'h10;               // emission file, first beat, last beat, marks
+  localparam logic [7:0] OP_SEND = 8'h10;               // emission file, first beat, last beat, marks (first, last, abort)
   localparam logic [7:0] OP_WAIT_BEATS = 8'h11;         // accepted beats since the start
   localparam logic [7:0] OP_WAIT_SOURCE = 8'h12;
   localparam logic [7:0] OP_SET_IDLE = 8'h13;           // percent of idle cycles
@@ -227,6 +227,7 @@ module vfe_tb;
     logic [15:0] last;
     logic mark_first;
     logic mark_last;
+    logic abort;              // chan_user[1] on the last beat
   } send_t;
 
   send_t sends [$];
@@ -242,6 +243,10 @@ module vfe_tb;
   longint emission_starts = 0;
   longint last_emission_edge = 0;
   longint emission_cycles = 0;
+  bit source_synced = 1'b0;     // ingress has kept a beat 0 since the last main reset
+  int source_count = 0;         // count that ingress gives the next beat it keeps
+
+  always @(negedge rst_n) source_synced = 1'b0;
 
   function automatic string file_name(input string folder, input int number);
     return $sformatf("tests/cases/%s/%02d.hex", folder, number);
@@ -282,15 +287,31 @@ module vfe_tb;
       chan_user[0] = sending.mark_first && source_beat == int'(sending.first);
       chan_last = sending.mark_last && source_beat == int'(sending.last);
 
-      // The reserved abort flag is left random on every beat but the last of an emission.
-      chan_user[1] = chan_last ? 1'b0 : source_random[3];
+      // The abort flag is the script's on the last beat of a send. Elsewhere it is random, except on
+      // the beat that ingress will keep at count 8,191, where it is low so that a base script sees
+      // the base revision's behaviour on the ECO revision too.
+      if (sending.abort && source_beat == int'(sending.last))
+        chan_user[1] = 1'b1;
+      else if (source_synced && !chan_user[0] && source_count == BEATS - 1)
+        chan_user[1] = 1'b0;
+      else
+        chan_user[1] = source_random[3];
     end
   end
 
   task automatic check_beat();
+    int count;
     beat_taken = chan_valid && chan_ready === 1'b1;
     if (beat_taken) begin
       beats_accepted++;
+
+      // Beat count as ingress keeps it, dropping beats after a main reset until a beat 0
+      if (chan_user[0] && rst_n) source_synced = 1'b1;
+      if (source_synced) begin
+        count = chan_user[0] ? 0 : source_count;
+        source_count = chan_last || count == BEATS - 1 ? 0 : count + 1;
+      end
+
       if (hold_beats) fail("a beat was accepted while CONTROL.accept is 0");
       if (chan_user[0]) begin
         if (emission_starts != 0 && clk_edge - last_emission_edge > emission_cycles)
@@ -352,10 +373,10 @@ module vfe_tb;
   end
 
   function automatic string result_fields(input logic [31:0] seen, input logic [31:0] wanted);
-    return $sformatf({"velocity %0d/%0d angle %0d/%0d segment %0d/%0d integer_lag %b/%b no_match %b/%b ",
-                      "parity %b/%b score %0d/%0d"},
-                     $signed(seen[15:0]), $signed(wanted[15:0]), seen[18:16], wanted[18:16], seen[20:19], wanted[20:19],
-                     seen[21], wanted[21], seen[22], wanted[22], seen[23], wanted[23], seen[31:24], wanted[31:24]);
+    return {$sformatf("velocity %0d/%0d angle %0d/%0d segment %0d/%0d ", $signed(seen[15:0]), $signed(wanted[15:0]),
+                      seen[18:16], wanted[18:16], seen[20:19], wanted[20:19]),
+            $sformatf("integer_lag %b/%b no_match %b/%b parity %b/%b score %0d/%0d", seen[21], wanted[21], seen[22],
+                      wanted[22], seen[23], wanted[23], seen[31:24], wanted[31:24])};
   endfunction
 
   // RING DRIVER
@@ -798,6 +819,7 @@ module vfe_tb;
           item.last = c[15:0];
           item.mark_first = d[0];
           item.mark_last = d[1];
+          item.abort = d[2];
           sends.push_back(item);
         end
         OP_WAIT_BEATS: begin

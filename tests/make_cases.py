@@ -1077,10 +1077,23 @@ def void_resets(library, made, table):
     run.wait_results(16)
     run.op(WAIT_CLK, 200)
     run.read(CONTROL)
+    assert not run.model.voided
+
+    # After each void comes a sequence with exactly one channel in full, cut by chan_last on the
+    # last beat of channel 0 or at count 300. That channel clears the held flag as the sequence
+    # ends, so neither is voided and each pairs with the sequence before the void.
+    run.send(toward[2], abort=True)
+    run.send(toward[3], 0, CHANNEL_BEATS - 1)
+    run.send(toward[4], abort=True)
+    run.send(toward[0], 0, 300)
+    run.wait_source()
+    run.wait_results(24)
+    run.op(WAIT_CLK, 200)
+    run.read(CONTROL)
     results = run.finish()
     status = run.model.status()
-    assert len(results) == 16 and not run.model.voided, status
-    assert status["SEQUENCES"] == 3 and status["FRAMING_ERRORS"] == 1, status
+    assert len(results) == 24 and run.model.voided, status
+    assert status["SEQUENCES"] == 7 and status["FRAMING_ERRORS"] == 3, status
 
 
 def eco_cases(library, made, table):
