@@ -262,3 +262,10 @@ foreach name [lsort -unique $kept] {
     if {$object ne "NULL"} { $object setDoNotTouch 1 }
   }
 }
+
+# NET NAMES
+# A net that has the name of an instance reads as that instance in a SPEF's name map, and the
+# sign-off's extraction left such nets without parasitics, so each gets a suffix.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
+}

@@ -23,6 +23,13 @@ proc restitch_input {inst} {
   return NULL
 }
 
+proc restitch_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
 # The next scan data pin or scan_out port below a net, through repeaters, with the repeaters
 # on the way and the pin or port that hangs on the net itself.
 proc restitch_next {start} {
@@ -316,12 +323,20 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
       [$inst findITerm Q] connect $previous
     }
   }
-  lassign $exit exit_kind exit_term
-  $exit_term disconnect
-  $exit_term connect $previous
-  if {$exit_kind eq "iterm" && [string match scan_out_buffer_* [[$exit_term getInst] getName]]} {
+  # The chain leaves at the repeater that drives scan_out alone, or at the port itself. A pin
+  # nearer the old last flop can be a repeater that also drives logic, which must stay on it.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_driver [restitch_driver [$port getNet]]
+  if {$port_driver ne "NULL" && [restitch_repeater [$port_driver getInst]]
+      && [restitch_loads [$port getNet]] == 1} {
+    set exit_term [restitch_input [$port_driver getInst]]
+    $exit_term disconnect
+    $exit_term connect $previous
     [$exit_term getInst] setLocation {*}[[lindex $order end] getLocation]
     [$exit_term getInst] setPlacementStatus PLACED
+  } else {
+    $port disconnect
+    $port connect $previous
   }
 
   # repeaters of the old hops that now drive nothing are taken out
@@ -331,6 +346,19 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     odb::dbInst_destroy $inst
     if {$net ne "NULL"} { odb::dbNet_destroy $net }
     incr removed
+  }
+
+  # a scan_in port that meets its first flop directly gets a buffer, as every port has one
+  if {[llength [$entry_net getBTerms]]} {
+    set first [lindex $order 0]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_in_buffer_$chain"]
+    set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    $buffer setLocation {*}[$first getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $entry_net
+    [$buffer findITerm X] connect $buffered
+    [$first findITerm SCD] disconnect
+    [$first findITerm SCD] connect $buffered
   }
 
   lassign [restitch_trace $block $chain] traced repeaters exit
