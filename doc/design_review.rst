@@ -5,7 +5,9 @@ The plan was reviewed before design work by reading and arithmetic only. Each
 finding below is a concrete case that broke the plan as first written, with
 the fix now in the specification and the test or run that covers it. Findings
 R15 to R17 come from a second reading of the plan, against the same
-requirements.
+requirements. F1 to F7 come from a reading of the floorplan's channel
+arithmetic, and E1 to E5 from a reading of the ECO revision's specification,
+each against the requirements alone.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +164,95 @@ requirements.
      - Bench run ``test=crossing`` with ring resets after completed writes
        and register read-back; sign-off crossings report with the three-stage
        synchronizers.
+   * - F1
+     - serious
+     - The channel arithmetic took 1.2 tracks for each net across a cut, but
+       its own calibration (1,016 nets ending 61 over a 394 um section at a
+       10% reserve) needs 1.32, so the bound of 900 nets was 45 too high.
+     - The factor is 1.32 and the bound about 850 nets on a 349 um section
+       (900 at a 5% reserve).
+     - Floorplan section; runs/12.
+   * - F2
+     - serious
+     - The demand table's totals did not add up (the east cut came to 1,047,
+       not 967), and 444 and 329 nets stood as "other".
+     - Every net is now counted by the unit that drives it, the anonymous
+       cells by the unit of their named neighbours; the totals are 978 and 967
+       with 8 and 1 left over.
+     - ``make channel-cuts``; runs/12.
+   * - F3
+     - serious
+     - The listed measures removed no more than the clock and scan rows, which
+       leaves 935 and 911 nets, over the bound; the correlator, delay
+       generator and "other" were left alone.
+     - Three attempts at holding the units in place (runs/12). None gave a
+       reliable route at 1.6:1, so the outline stays at 1.49:1, where a
+       narrow cut takes about 1,000 nets.
+     - runs/12; the README lists the 1.6:1 outline as a miss.
+   * - F4
+     - minor
+     - The image bus's two register stages were not placed, so some bits
+       seemed to cross a cut twice.
+     - Counted by driving unit, the bus crosses each cut once (129 nets); the
+       placer keeps both stages near x = 1,100 um, within the 5.66 ns that
+       each end segment has.
+     - ``make channel-cuts``; sign-off port budgets on ``img_*``.
+   * - F5
+     - minor
+     - Lanes 1, 2, 5 and 6 take their 24-bit words from two macros, so one of
+       the two parts travels from the next gap.
+     - Listed as demand that the data flow sets.
+     - Floorplan section.
+   * - F6
+     - minor
+     - Port 1 of a sample-store macro has its address and clock at the
+       macro's north end, 683 um from the channel, in the pin gap.
+     - Stated in the Floorplan section; the pin gap is counted with them.
+     - Floorplan section; sign-off setup on the sample-store port 1 paths.
+   * - F7
+     - minor
+     - The gap widths were not derived from their pin counts.
+     - A two-port accumulator gap carries about 150 pins and needs about
+       55 um; the plan's shares give 59 um or more to each.
+     - ``make floorplan-check``; Floorplan section.
+   * - E1
+     - serious
+     - ECO revision: a flagged ``chan_last`` that cut an emission early, taken
+       while an older sequence end was still in the beamformer, voided the
+       older sequence and not its own.
+     - The flag counts only on the kept beat at count 8,191, which always
+       belongs to the sequence that ends next.
+     - Model self-tests ``test_flag_that_cuts_an_emission`` and
+       ``test_flag_on_beat_8191_without_chan_last``; bench run ``eco/voids``.
+   * - E2
+     - minor
+     - A flag on beat 8,191 without ``chan_last`` ended an emission but was
+       ignored.
+     - Covered by the E1 fix.
+     - Model self-test ``test_flag_on_beat_8191_without_chan_last``; bench run
+       ``eco/voids``.
+   * - E3
+     - minor
+     - After a void, an empty sequence was correlated with the voided
+       sequence's lines.
+     - The held flag clears only when the next sequence beamforms its first
+       channel, so an empty sequence after a void is voided too.
+     - Model self-test ``test_empty_sequence_after_a_void``; bench run
+       ``eco/voids``.
+   * - E4
+     - minor
+     - The new flops lengthen scan chains, so the ECO revision is not the base
+       revision in shift mode.
+     - The interface note limits "same as base" to functional mode; the
+       integration notes give the ECO revision's chains.
+     - Scan flush on the ECO netlist.
+   * - E5
+     - minor
+     - ``voided`` was set a cycle before ``SEQUENCES`` counted the voided
+       sequence, so a ``clear`` between them left a count without the bit.
+     - ``voided`` is set with the ``SEQUENCES`` count; a ``clear`` in that cycle
+       clears both.
+     - Bench run ``eco/voids`` (register reads after voids).
 
 The review checked these and found them sound: about 8,450 cycles an emission against
 8,700; correlation reads in the slots the lanes leave free; the lanes'

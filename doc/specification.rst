@@ -281,18 +281,49 @@ wrapper, with the test enable on ``scan_en``.
 Clock tree
 ~~~~~~~~~~
 
-Each clock gets one tree from its pin on the north edge. About nine in ten
-``clk`` registers sit behind one of the 151 clock gates, and the tree builder
-balances every gated branch against the free registers and the macros' clock
-pins. The tree is bounded to 150 ps of skew, runs on met3 and met4, and has
-double spacing on the upper half of its levels, where the nets are longest.
-The bound keeps the registers at the ports well inside 3% of the period
-(364 ps) of their mean arrival, which the port budgets count from. After the
-tree the mode's SDC is read again, so that those budgets follow the built
-tree, and then setup and hold are repaired. The macros' read data is taken on
-the falling edge, so the flops at a macro's pins and its clock pins are
-compared on the edge that each acts on. The measured latency and skew are in
-the run records and the README.
+The ``clk`` tree is laid out by ``flow/clock_structure.tcl``, which finds the
+clock port, the gates, the registers and the macros by query:
+
+- A ``clkbuf_16`` root under the ``clk`` pin drives the entry down the pin gap
+  after ``u_sample_hi`` to the trunk line, the middle of the band that is clear
+  of both macro rows over the whole width.
+- Eight ``clkbuf_16`` taps stand at the middles of eight equal slices of the
+  core's width, fed in pairs by arm buffers at the foot of the entry, two arms
+  west and three east.
+- Each clock gate is moved to the centroid of its registers and fed from the
+  nearest tap. A gate whose registers span more than two slices (three in the
+  correlator and one in the peak unit) is fed one stage ahead of the taps.
+  Free registers hang on the nearest tap.
+- Each SRAM gets one ``clkbuf_16`` for both clock pins.
+- The tree builder builds the tree behind every gate first, then below the
+  taps (``-clk_nets``). ``ring_clk`` gets the builder's own tree.
+- After the tree ``flow/clock_balance.tcl`` pads each branch of a tap with
+  clock delay cells to the latest branch's mean arrival, and hangs each macro
+  buffer on the tree net whose arrival is nearest below the middle of its pin
+  flops' arrivals.
+
+The targets follow from the floorplan. The clock pin stands about 780 um above
+the channel and no tap is more than about 1,200 um of met3 and met4 from the
+foot of the entry. At about 0.16 ohm and 0.2 fF a micron that adds about 25 ps
+of wire delay, so the cells set the timing: a ``clkbuf_16`` stage takes 0.25
+to 0.4 ns at the slow corner, and root, arm and tap bring the clock to the
+taps in about 1.5 ns. Behind the taps most gated branches take 1.2 to 1.5 ns
+and the widest (192 registers over 1,250 um) about 2 ns, which is why the
+widest gates are fed a stage early. The insertion target is therefore 3.4 ns
+at the slow corner, under 30% of the period, and the skew target is the
+builder's 150 ps bound, which keeps the registers at the ports well inside 3%
+of the period (364 ps) of their mean arrival. The 5% derate on the part of
+the tree below the arms, about 2.3 ns, costs up to 0.23 ns on paths whose
+launch and capture part there.
+
+The trunk carries no non-default rule: with double spacing its nets detoured
+further in the crowded channel (runs/13). Below the taps the builder keeps
+double spacing on the upper half of its levels. After the tree the mode's SDC
+is read again, so that the port budgets count from the built tree's mean
+arrival, the scan chains are stitched again by clock leaf, and then setup and
+hold are repaired. The macros' read data is taken on the falling edge, so the
+flops at a macro's pins and its clock pins are compared on the edge that each
+acts on. The measured figures are in runs/13 and the README.
 
 Floorplan
 ---------
