@@ -1,9 +1,25 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
+
+
+# The port leaves the module's header and its output becomes a wire, so its driver stays.
+def remove_port(netlist, port):
+    header = re.search(r"module\s+\S+\s*\((.*?)\);", netlist, re.S)
+    names = [name.strip() for name in header.group(1).split(",")]
+    if port not in names:
+        sys.exit(f"eqcheck job: the netlist has no port {port}")
+    kept = ",\n    ".join(name for name in names if name != port)
+    netlist = netlist[:header.start(1)] + kept + netlist[header.end(1):]
+    netlist, found = re.subn(r"^(\s*)output(\s+(?:\[\d+:\d+\]\s*)?%s\s*;)" % re.escape(port), r"\1wire\2",
+                             netlist, count=1, flags=re.M)
+    if not found:
+        sys.exit(f"eqcheck job: no output declaration of {port} in the netlist")
+    return netlist
 
 
 def main():
@@ -19,6 +35,8 @@ def main():
     parser.add_argument("--reference", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages")
+    parser.add_argument("--remove-port", action="append", default=[],
+                        help="output that the reference leaves out, taken off the netlist's copy too")
     parser.add_argument("--wall", type=int, default=3600)
     args = parser.parse_args()
 
@@ -29,7 +47,11 @@ def main():
     os.makedirs(inputs)
     shutil.copy(args.reference, os.path.join(inputs, "reference.v"))
     shutil.copy(args.reference + ".boxes", os.path.join(inputs, "reference.v.boxes"))
-    shutil.copy(args.netlist, os.path.join(inputs, "netlist.v"))
+    netlist = open(args.netlist).read()
+    for port in args.remove_port:
+        netlist = remove_port(netlist, port)
+    with open(os.path.join(inputs, "netlist.v"), "w") as out:
+        out.write(netlist)
     hints = []
     if args.stages:
         shutil.copytree(args.stages, os.path.join(inputs, "stages"))

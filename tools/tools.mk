@@ -2,7 +2,7 @@
 SYNTHESIZER := gatesyn
 synthesize = EDA_NO_STAMP=1 $(SYNTHESIZER) --run-record $(1).run.json tools/synth.tcl $(1) $(2) > $(1).log 2>&1 \
   || { tail -40 $(1).log; exit 1; }; grep -E '^(cells|registers|area)|FLOW-040' $(1).log || true
-reference = $(SYNTHESIZER) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) -o $(1) --findings $(1).findings $(2) > $(1).log 2>&1 \
+reference = $(SYNTHESIZER) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) -o $(1) --findings $(1).findings $(3) $(2) > $(1).log 2>&1 \
   || { tail -40 $(1).log; exit 1; }
 
 # PLACE AND ROUTE
