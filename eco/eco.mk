@@ -115,14 +115,38 @@ eco-timing: $(ECO_BUILD)/6_final.odb
 	$(call eco_timing,$(ECO_BUILD),eco)
 	grep -H "^Timing:" $(ECO_BUILD)/reports/base_timing.rpt $(ECO_BUILD)/reports/eco_timing.rpt
 
+# The chains of the ECO layout, traced from its DEF and flushed in simulation
+.PHONY: eco-scan-flush
+eco-scan-flush: $(ECO_BUILD)/6_final.def
+	$(SCAN_FLUSH) --build $(ECO_BUILD)/scan --design designs/vfe_eco.json $<
+
 # EQUIVALENCE OF THE ECO LAYOUT
 # The netlist written from the ECO database against the patched RTL. The chains drive scan_out,
 # which the RTL ties low, so those ports are taken off both sides.
+$(ECO_BUILD)/layout_reference.v $(ECO_BUILD)/wrong/reference.v: SYNTH_LIBS = $(ECO_SLOW_LIBS)
 $(ECO_BUILD)/layout_reference.v: $(ECO_RTL_FILES)
 	$(call reference,$@,$(ECO_RTL_FILES),--remove-port scan_out)
-.PHONY: eco-equivalence
+layout_equivalence = $(call equivalence,--build $(ECO_BUILD)/$(1) --top $(DESIGN) --clock clk --clock ring_clk \
+  --constant scan_en=0 --reset rst_n=0 --reset ring_rst_n=0 --remove-port scan_out \
+  --libs "$(ECO_SLOW_LIBS)" --reference $(2) --netlist $(ECO_BUILD)/6_final.v)
+.PHONY: eco-equivalence eco-equivalence-bad
 eco-equivalence: $(ECO_BUILD)/6_final.v $(ECO_BUILD)/layout_reference.v
-	$(call equivalence,--build $(ECO_BUILD)/layout_equivalence --top $(DESIGN) --clock clk --clock ring_clk \
-	  --constant scan_en=0 --reset rst_n=0 --reset ring_rst_n=0 --remove-port scan_out \
-	  --libs "$(ECO_SLOW_LIBS)" --reference $(ECO_BUILD)/layout_reference.v --netlist $(ECO_BUILD)/6_final.v)
+	$(call layout_equivalence,layout_equivalence,$(ECO_BUILD)/layout_reference.v)
+
+# The check must refuse the layout against an RTL whose ingress takes a beat that is not ready.
+# A fault in the flag's own logic would do as well, but shows only after 8,191 beats, beyond the
+# checker's search.
+ECO_WRONG := $(ECO_BUILD)/wrong
+$(ECO_WRONG)/reference.v: $(ECO_RTL_FILES) tests/cases/eco_take_unqualified.patch
+	rm -rf $(ECO_WRONG)/rtl
+	mkdir -p $(ECO_WRONG)
+	cp -r $(ECO_BUILD)/rtl $(ECO_WRONG)/rtl
+	$(call apply_patch,$(ECO_WRONG),tests/cases/eco_take_unqualified.patch)
+	$(call reference,$@,$(subst $(ECO_BUILD)/rtl/,$(ECO_WRONG)/rtl/,$(ECO_RTL_FILES)),--remove-port scan_out)
+eco-equivalence-bad: $(ECO_BUILD)/6_final.v $(ECO_WRONG)/reference.v
+	@if $(call layout_equivalence,wrong/equivalence,$(ECO_WRONG)/reference.v) > $(ECO_WRONG)/equivalence.log 2>&1; then \
+	  tail -5 $(ECO_WRONG)/equivalence.log; echo "equivalence passed the layout against a wrong RTL"; exit 1; fi
+	@grep -q "NOT equivalent (exit 1)" $(ECO_WRONG)/equivalence.log \
+	  || { tail -5 $(ECO_WRONG)/equivalence.log; echo "equivalence refused the layout for another reason"; exit 1; }
+	@echo "equivalence refused the layout against the faulty RTL, as expected"
 endif

@@ -1,6 +1,10 @@
 include = "signoff/vfe.limits.toml"
 design = "designs/vfe_eco.json"
 
+# The base build that the layout ECO starts from
+[vars]
+base = "build/vfe"
+
 [files]
 synth = "build/vfe_eco/synth.v"
 def = "build/vfe_eco/6_final.def"
@@ -92,7 +96,7 @@ reason = "the flops become scan flops after the floorplan and the chains are sti
 # The ECO is laid into the base revision's routed block. The layout tool writes a database that
 # OpenROAD cannot read, so the start is its DEF.
 [frozen]
-start = "build/vfe/6_final.def"
+start = "$base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5"]
 except = ["u_ingress.abort_held*", "u_seqctl.voided*"]
