@@ -135,6 +135,7 @@ layout-figures: $(BUILD)/6_final.odb
 # its reports do not hold, from a timing session of each mode and corner.
 SIGNOFF_OUT ?= build/signoff_full
 RECORD_RUN ?=
+RECORD_OUT ?= $(BUILD)/reports/timing_record
 .PHONY: timing-record
 timing-record: $(SRAM_LIBS)
 	@mkdir -p $(BUILD)/reports
@@ -144,7 +145,7 @@ timing-record: $(SRAM_LIBS)
 	  $(foreach lib,$(SRAM_LIBS),--sram-lib $(lib)) \
 	  --sdc func=$(FUNC_SDC) --sdc shift=constraints/$(DESIGN)_shift.sdc \
 	  --session '$(call layout_script,{script})' --script flow/sram_paths.tcl \
-	  --work $(BUILD)/reports/timing_record --out $(BUILD)/reports/timing_record.rst
+	  --work $(RECORD_OUT) --out $(RECORD_OUT).rst
 
 # Every cell that synthesis did not make, by the nets it serves and the stage that made it, with
 # the sign-off's power where a sign-off has run on this build.
@@ -174,6 +175,7 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) layout-figures
 	signoff run signoff/$(DESIGN).toml --out build/signoff_full $(SIGNOFF_ARGS)
 	$(MAKE) timing-record SIGNOFF_OUT=build/signoff_full
+	$(MAKE) eco-signoff
 
 # HAND-OFF
 # GDS, abstract LEF, netlist, and Liberty and SPEF at the slow and fast corners, each corner in
@@ -182,19 +184,21 @@ RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 HANDOFF := $(BUILD)/handoff
 SLOW_VIEW_LIBS := $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 FAST_VIEW_LIBS := $(CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
-handoff_view = ODB_FILE=$(BUILD)/6_final.odb SDC=$(FUNC_SDC) OUT=$(HANDOFF) CORNER=$(1) LIBS="$(2)" RC_RULES=$(3) \
-  $(call layout_script,flow/handoff.tcl) > $(HANDOFF)/$(1).log 2>&1 || { tail -20 $(HANDOFF)/$(1).log; exit 1; }
+handoff_view = ODB_FILE=$(4)/6_final.odb SDC=$(FUNC_SDC) OUT=$(4)/handoff CORNER=$(1) LIBS="$(2)" RC_RULES=$(3) \
+  $(call layout_script,flow/handoff.tcl) > $(4)/handoff/$(1).log 2>&1 || { tail -20 $(4)/handoff/$(1).log; exit 1; }
 .PHONY: handoff
 handoff: $(BUILD)/6_final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	$(call handoff_view,slow,$(SLOW_VIEW_LIBS),$(RC_RULES).max.calibre)
-	$(call handoff_view,fast,$(FAST_VIEW_LIBS),$(RC_RULES).min.calibre)
+	$(call handoff_view,slow,$(SLOW_VIEW_LIBS),$(RC_RULES).max.calibre,$(BUILD))
+	$(call handoff_view,fast,$(FAST_VIEW_LIBS),$(RC_RULES).min.calibre,$(BUILD))
 	cp $(BUILD)/6_final.gds $(HANDOFF)/vfe.gds
 	cp $(SDC_FILES) $(HANDOFF)/
 	@for view in vfe.gds vfe.lef vfe.v vfe_slow.lib vfe_fast.lib vfe_slow.spef vfe_fast.spef $(notdir $(SDC_FILES)); do \
 	  test -s $(HANDOFF)/$$view || { echo "hand-off: $$view missing"; exit 1; }; done
+	cp $(BUILD)/6_final.odb $(HANDOFF)/vfe.odb
 	ls -l $(HANDOFF)
+	$(MAKE) eco-handoff
 
 # Nets across each cut of the middle channel, by the unit that drives them, and a picture of the
 # global router's congested cells.

@@ -149,4 +149,46 @@ eco-equivalence-bad: $(ECO_BUILD)/6_final.v $(ECO_WRONG)/reference.v
 	@grep -q "NOT equivalent (exit 1)" $(ECO_WRONG)/equivalence.log \
 	  || { tail -5 $(ECO_WRONG)/equivalence.log; echo "equivalence refused the layout for another reason"; exit 1; }
 	@echo "equivalence refused the layout against the faulty RTL, as expected"
+# SIGN-OFF
+# The ECO's layout, its proofs and the project's own checks on it, then the whole sign-off
+# command on the ECO revision and its timing record. make signoff runs this after the base.
+.PHONY: eco-signoff
+eco-signoff: eco-layout
+	$(MAKE) --no-print-directory eco-equivalence
+	$(MAKE) --no-print-directory eco-grid-check
+	$(MAKE) --no-print-directory eco-scan-flush
+	$(MAKE) --no-print-directory reset-x RESETX_NETLIST=$(ECO_BUILD)/6_final.v
+	signoff run signoff/vfe_eco.toml --out build/signoff_eco $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory timing-record SIGNOFF_OUT=build/signoff_eco RECORD_OUT=$(ECO_BUILD)/reports/timing_record
+
+# HAND-OFF
+# The ECO revision's views, written as the base's are, and its routed database.
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+.PHONY: eco-handoff
+eco-handoff: $(ECO_BUILD)/6_final.gds
+	rm -rf $(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)
+	$(call handoff_view,slow,$(ECO_SLOW_LIBS),$(RC_RULES).max.calibre,$(ECO_BUILD))
+	$(call handoff_view,fast,$(ECO_FAST_LIBS),$(RC_RULES).min.calibre,$(ECO_BUILD))
+	cp $(ECO_BUILD)/6_final.gds $(ECO_HANDOFF)/vfe.gds
+	cp $(ECO_BUILD)/6_final.odb $(ECO_HANDOFF)/vfe.odb
+	cp $(SDC_FILES) $(ECO_HANDOFF)/
+	@for view in vfe.gds vfe.odb vfe.lef vfe.v vfe_slow.lib vfe_fast.lib vfe_slow.spef vfe_fast.spef $(notdir $(SDC_FILES)); do \
+	  test -s $(ECO_HANDOFF)/$$view || { echo "hand-off: ECO $$view missing"; exit 1; }; done
+	ls -l $(ECO_HANDOFF)
+
 endif
+
+# POWER GRID
+# met5 is frozen by the sign-off; the supply nets' wiring on the lower layers must be the base's too.
+.PHONY: eco-grid-check eco-grid-check-bad
+eco-grid-check: $(ECO_BUILD)/6_final.def
+	python3 scripts/grid_unchanged.py $(ECO_BASE)/6_final.def $(ECO_BUILD)/6_final.def
+
+# A copy of the ECO's DEF that lacks one met4 strap segment must fail.
+eco-grid-check-bad: $(ECO_BUILD)/6_final.def
+	@awk '/^SPECIALNETS/{inside=1} inside && !done && /NEW met4/{done=1; next} {print}' $< > $(ECO_BUILD)/grid_bad.def
+	@if python3 scripts/grid_unchanged.py $(ECO_BASE)/6_final.def $(ECO_BUILD)/grid_bad.def > $(ECO_BUILD)/grid_bad.log 2>&1; then \
+	  cat $(ECO_BUILD)/grid_bad.log; echo "grid check passed a DEF with a strap missing"; exit 1; fi
+	@grep -q "met4 .* 1 missing" $(ECO_BUILD)/grid_bad.log || { cat $(ECO_BUILD)/grid_bad.log; echo "grid check failed for another reason"; exit 1; }
+	@echo "grid check refused the DEF with a strap missing, as expected"
