@@ -11,3 +11,12 @@ run,netlist,settings,stage reached,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 9a,committed RTL,as run 7b; flow mode file with scan_en and test_mode free (six threads),detailed route,,,,9,62 router violations at u_acc2,,2356.1 x 1577.6,09_macro_pin_access.rst
 9b,frozen RTL,as run 9a; met4 straps cut out of macro halos,GDS and whole sign-off: electrical failed (2 slews),+0.849,0.00,+0.088,61,0,635324,2356.1 x 1577.6,09_macro_pin_access.rst
 10,frozen RTL,as run 9b; frozen outline; slew ECO before fill,GDS and whole sign-off: SIGNOFF PASS,+0.849,0.00,+0.088,61,0,635489,2356.1 x 1577.6,10_signoff_pass.rst
+12t,frozen RTL,run 10 set-up on a 1.6:1 outline,global route,0.00,0.00,+0.07,2302,not routed,,2432.5 x 1528.6,12_outline_1_6.rst
+12a,frozen RTL,as 12t; beamformer and correlator held in the wide section by a region,global route,-1.79,-1119.74,+0.04,416753,not routed,,2432.5 x 1528.6,12_outline_1_6.rst
+12b,frozen RTL,as 12t; beamformer alone held in the wide section,global route,0.00,0.00,+0.05,21263,not routed,,2432.5 x 1528.6,12_outline_1_6.rst
+12c,frozen RTL,as 12t; no padding in global placement; router keeps back 5% of met1 and none of met3 (four threads),global route,0.00,0.00,+0.05,9,not routed,,2432.5 x 1528.6,12_outline_1_6.rst
+12d,frozen RTL,as 12c with the run 14 set-up at eight threads,global route,0.00,0.00,+0.03,838,not routed,,2432.5 x 1528.6,12_outline_1_6.rst
+14a,frozen RTL,clock structure; chains stitched by leaf; repair settings of run 11; 5% router reserve on met1 met2 met4,slew ECO before fill: two SRAM clock pins over 0.75 ns,,,,11,not routed,,2356.1 x 1577.6,13_clock_structure.rst 14_signoff.rst
+14b,frozen RTL,as 14a; SRAM clock buffers clkbuf_16,whole sign-off: parasitics electrical and slack failed,,,-0.064,12,0,,2356.1 x 1577.6,14_signoff.rst
+14c,frozen RTL,as 14b; clock nets renamed; scan_in buffered; hold judged after extraction,whole sign-off: equiv and rtl failed (102 registers),,,,11,0,,2356.1 x 1577.6,14_signoff.rst
+14,frozen RTL,as 14c; restitch leaves at the scan_out repeater,GDS and whole sign-off: SIGNOFF PASS,+0.265,0.00,+0.026,5,0,644503,2356.1 x 1577.6,14_signoff.rst
