@@ -108,31 +108,78 @@ Scan
 
 Every flip-flop is a scan flip-flop, and every clock gate is a
 ``sky130_fd_sc_hd__sdlclkp`` cell whose test enable is ``scan_en``. The chains
-are stitched by location after the first global placement:
+are stitched by location after the first global placement and stitched again
+clock leaf by clock leaf once the tree is built, so that few hops join flops
+on different leaves:
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Length
-   * - 0 to 6
+     - Base revision
+     - ECO revision
+   * - 0
+     - ``clk``
+     - 1,524
+     - 1,525 (``u_ingress.abort_held`` added)
+   * - 1, 3 to 6
      - ``clk``
      - 1,524 each
+     - 1,524 each
+   * - 2
+     - ``clk``
+     - 1,524
+     - 1,525 (``u_seqctl.voided`` added)
    * - 7
      - ``ring_clk``
      - 576
+     - 576
 
-These lengths are those of the placed block (``make scan-flush`` on the
-placed DEF). In shift mode both clocks run at 40 ns with ``scan_en`` and
-``test_mode`` at 1. No chain ends on a synchronizer's first stage. In
-functional operation ``scan_out`` shows the last flip-flop of each chain.
+These lengths are those of the final blocks (``make scan-flush`` and ``make
+eco-scan-flush``, run 14). In shift mode both clocks run at 40 ns with
+``scan_en`` and ``test_mode`` at 1. No chain ends on a synchronizer's first
+stage. In functional operation ``scan_out`` shows the last flip-flop of each
+chain.
 
 ECO revision
 ------------
 
-The base revision ignores ``chan_user[1]``, the reserved emission-abort flag.
-The ECO revision voids a sequence whose emission ends with the flag: the set
-does not rotate, the next sequence's first emission overwrites the set, and no
-result is sent for it. Its pins, macros, power grid and clock tree are those
-of the base revision.
+Both revisions ship, from one checkout. The base revision ignores
+``chan_user[1]``. The ECO revision reads it as the emission-abort flag: a
+flag on the kept beat at count 8,191 voids its sequence, so the set does not
+rotate, the next sequence's first emission overwrites the set, and no result
+is sent for it (specification, ECO revision). At the ports the two revisions
+differ only in that ``chan_user[1]`` is read and ``CONTROL`` bit 2
+(``voided``) reads back a void. Pins, pin order, outline, macros, power grid
+and clock tree are those of the base revision, and the sign-off's frozen
+check holds them (``signoff/vfe_eco.toml``).
+
+The ECO revision is the base RTL with ``eco/vfe_eco.patch`` applied by
+``make eco-rtl``. It is laid into the base revision's routed database by
+``eco/eco_layout.tcl`` (``make eco-layout``), not by a new place and route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO revision (run 14)
+   * - gates and flip-flops of the patch, by synthesis
+     - 11 gates, 2 flip-flops (``make eco-count``)
+   * - cells added to the layout
+     - 74: 22 gates, 2 scan flip-flops, 46 buffers, 4 antenna diodes
+   * - cells removed, resized or moved
+     - 0
+   * - new flip-flops
+     - ``u_ingress.abort_held`` on a leaf of clock tap 0 in chain 0,
+       ``u_seqctl.voided`` on a leaf of clock tap 3 in chain 2
+   * - supply wiring
+     - the base revision's on met1 to met5 (``make eco-grid-check``)
+   * - equivalence
+     - the ECO netlist proved equal to the patched RTL (``make
+       eco-equivalence``)
+
+``make handoff`` writes both revisions' views, the base into
+``build/vfe/handoff`` and the ECO into ``build/vfe_eco/handoff``: GDS, abstract
+LEF, netlist, Liberty and SPEF at the slow and fast corners, the SDC of each
+mode and the routed database (``vfe.odb``). The ECO's timing is in runs/15.

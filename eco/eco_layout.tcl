@@ -12,6 +12,10 @@ file mkdir $reports
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# The sign-off's extraction read two ECO pins at 0.756 ns where this session's read them under
+# the 0.75 ns limit, so the ECO is judged and repaired against 5% less.
+set_max_transition 0.71 [current_design]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
