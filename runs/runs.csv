@@ -20,3 +20,4 @@ run,netlist,settings,stage reached,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 14b,frozen RTL,as 14a; SRAM clock buffers clkbuf_16,whole sign-off: parasitics electrical and slack failed,,,-0.064,12,0,,2356.1 x 1577.6,14_signoff.rst
 14c,frozen RTL,as 14b; clock nets renamed; scan_in buffered; hold judged after extraction,whole sign-off: equiv and rtl failed (102 registers),,,,11,0,,2356.1 x 1577.6,14_signoff.rst
 14,frozen RTL,as 14c; restitch leaves at the scan_out repeater,GDS and whole sign-off: SIGNOFF PASS,+0.265,0.00,+0.026,5,0,644503,2356.1 x 1577.6,14_signoff.rst
+15,frozen RTL with eco/vfe_eco.patch,scripted ECO on run 14's routed database (74 cells added),whole sign-off: SIGNOFF PASS,+0.261,0.00,+0.026,incremental,0,644964,2356.1 x 1577.6,15_eco_signoff.rst
