@@ -16,9 +16,8 @@ sequence.
 gives SIGNOFF PASS on the base revision (run 14, 29 checks passed) and on the
 ECO revision (run 15, 30 checks passed, its frozen check among them),
 and the scan flush, the four-state reset check, the grid check and the ECO's
-equivalence proof pass. With the release bars (`signoff run --release`) the
-base revision gives SIGNOFF PASS, its record check included (30 passed);
-the ECO revision's release run is given under open items. Release 1.0 is the
+equivalence proof pass. With the release bars (`signoff run --release`) both
+give SIGNOFF PASS, their record checks included (base 30 passed, ECO 31). Release 1.0 is the
 commit that records these figures.
 Both layouts were built from the sources, flow and ECO scripts of commit
 c624ed5, which later commits leave unchanged.
@@ -28,9 +27,10 @@ revision is that RTL with `eco/vfe_eco.patch` applied by make to a copy.
 
 ## Targets and results
 
-Figures come from the whole sign-off of each revision (`make signoff`, which
-rebuilds both from the sources and records `runs/signoff.csv`) and the
-project's own scripts on the same builds. The SRAMs have typical-corner Liberty
+Figures come from the whole sign-off of each revision, recorded in
+`runs/signoff.csv`, and the project's own scripts on the same builds. The
+base ran as `make signoff`; the ECO's steps, which `make eco-signoff` chains,
+were run one by one on the same files. The SRAMs have typical-corner Liberty
 views only, so every figure marked (est.) rests on them and is an estimate.
 
 | Target | Specification | Base revision (run 14) | ECO revision (run 15) | Source |
@@ -132,6 +132,5 @@ check and both simulation checks, each with its failing case.
 - The ECO bench does not check cycle equality with the base revision, the
   clear in the cycle of a void, or that a void never holds the beamformer
   while results flow (only a hang with the results stalled would show).
-- The ECO revision's run with the release bars (`signoff run
-  signoff/vfe_eco.toml --release`) was still running when these figures were
-  recorded; its whole run without them passed (run 15).
+- `make signoff` now chains the base and the ECO; that whole chain in one
+  command, from a clean checkout, was not run in this session.
