@@ -133,4 +133,4 @@ check and both simulation checks, each with its failing case.
   clear in the cycle of a void, or that a void never holds the beamformer
   while results flow (only a hang with the results stalled would show).
 - `make signoff` now chains the base and the ECO; that whole chain in one
-  command, from a clean checkout, was not run in this session.
+  command, from a clean checkout, has not been run; its steps have.
