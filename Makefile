@@ -200,17 +200,23 @@ handoff: $(BUILD)/6_final.gds
 	ls -l $(HANDOFF)
 	$(MAKE) eco-handoff
 
-# Nets across each cut of the middle channel, by the unit that drives them, and a picture of the
-# global router's congested cells.
+# Nets across each cut of the middle channel, by the unit that drives them, a picture of the
+# global router's congested cells and one of where each unit was placed.
 CUTS_ODB ?= $(BUILD)/5_1_grt.odb
 .PHONY: channel-cuts
 channel-cuts: $(CUTS_ODB) $(SRAM_LEFS)
 	@mkdir -p $(BUILD)/reports
-	ODB_FILE=$(CUTS_ODB) $(call layout_script,flow/channel_cuts.tcl) > $(BUILD)/reports/channel_cuts.rpt 2>&1 \
-	  || { tail -20 $(BUILD)/reports/channel_cuts.rpt; exit 1; }
-	grep -A100 "^Cut x" $(BUILD)/reports/channel_cuts.rpt
-	$(PYTHON_EXE) scripts/congestion_picture.py $(CUTS_ODB:.odb=.def) $(BUILD)/reports/congestion.rpt \
-	  $(BUILD)/reports/congestion.png
+	ODB_FILE=$(CUTS_ODB) UNIT_CELLS=$(BUILD)/reports/unit_cells.txt $(call layout_script,flow/channel_cuts.tcl) \
+	  > $(BUILD)/reports/channel_cuts.rpt 2>&1 || { tail -20 $(BUILD)/reports/channel_cuts.rpt; exit 1; }
+	sed -n '/^Cut x/,/^Macro /p' $(BUILD)/reports/channel_cuts.rpt
+	grep -A10 "^Macro " $(BUILD)/reports/channel_cuts.rpt
+	@# the global router writes no congestion report when no cell is over
+	if [ -f $(BUILD)/reports/congestion.rpt ]; then \
+	  $(PYTHON_EXE) scripts/congestion_picture.py $(CUTS_ODB:.odb=.def) $(BUILD)/reports/congestion.rpt \
+	    $(BUILD)/reports/congestion.png; \
+	else echo "channel cuts: no congestion report, so no congested cell to draw"; fi
+	$(PYTHON_EXE) scripts/unit_picture.py $(CUTS_ODB:.odb=.def) $(BUILD)/reports/unit_cells.txt \
+	  $(BUILD)/reports/units.png
 
 # A global route of the placed design, to read the congestion in the middle channel.
 .PHONY: route-trial
@@ -265,7 +271,8 @@ floorplan-check: $(CHECK_DEF) $(BUILD)/2_4_floorplan_pdn.def $(SRAM_LEFS)
 	$(FLOORPLAN_CHECK) --start $(BUILD)/2_4_floorplan_pdn.def $(CHECK_DEF)
 
 # The checker must refuse a placement that breaks the targets; this one has a pin on the wrong
-# side, an unturned macro, a cell in a halo and a chain that ends on a synchronizer.
+# side, an accumulator whose port 0 faces away from the channel, a cell in a halo and a chain that
+# ends on a synchronizer.
 floorplan-check-fails: $(SRAM_LEFS)
 	@if $(FLOORPLAN_CHECK) tests/cases/floorplan_bad.def > $(BUILD)/floorplan_bad.log 2>&1; then \
 	  echo "floorplan check passed a bad placement"; exit 1; fi
