@@ -33,13 +33,10 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 \
                          sky130_fd_sc_hd__dlxtp_1 sky130_fd_sc_hd__dlxbp_1 sky130_fd_sc_hd__dlxtn_* sky130_fd_sc_hd__dlxbn_*
 
 # FLOORPLAN
-# The outline step sized the core for 45% of cells in the core less macros and halos, with a
-# long side 1.5 times the short one. The outline is frozen at what it gave on the frozen RTL.
-# Three attempts at 1.6:1 in the same area left the global route over capacity (runs/12).
+# The outline step sizes the core for 45% of cells in the core less macros and halos, with a
+# long side 1.6 times the short one.
 export OUTLINE_UTILIZATION = 0.45
-export OUTLINE_ASPECT = 1.5
-export DIE_AREA = 0 0 2356.120 1577.600
-export CORE_AREA = 8.280 8.160 2347.840 1569.440
+export OUTLINE_ASPECT = 1.6
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -53,9 +50,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/macro_straps.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-# Two sites of padding each side in global placement spread the crossbar and the channel's
-# wide buses; legalization packs them again.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+# No padding in global placement: padding spread each unit along the channel, and the nets
+# inside the beamformer then crossed its narrow west section many times over.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 # Placement keeps none of the repair that timing-driven global placement tries on the way, which
 # was mostly buffering of paths with slack left (runs/11).
 export GPL_KEEP_OVERFLOW = 0
@@ -79,6 +76,8 @@ export MIN_CLK_ROUTING_LAYER = met3
 export CTS_ARGS += -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr half
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+# designed: the trunk of the specification's Clock tree section; builder: the builder's own tree
+export CLOCK_TREE ?= designed
 export POST_CTS_TCL = $(FLOW_DIR)/post_tree.tcl
 export MODE_SDC_FILE = $(SDC_FILE)
 # The SDC's 50 ps hold uncertainty is the hold margin. A margin of zero or more still pads every

@@ -1,7 +1,8 @@
 # GAP CLEARING
 # The soft blockages keep logic out of the gaps during global placement, but repair and its
 # buffering can bring some back. Before legalization each such cell is moved to the mouth of
-# its gap, on the channel side. Flops, their hold multiplexers, ties, taps and repeaters stay.
+# its gap, a few rows into the channel, so that legalization does not put it back. Flops, their
+# hold multiplexers, ties, taps and repeaters stay.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -35,9 +36,18 @@ proc holds_a_flop {inst kept} {
   return [expr {$loads > 0}]
 }
 
+# A gap reaches to the die edge, since global placement can leave a cell near a pin above the
+# core, where legalization then puts it into the gap's top row.
+set die [$block getDieArea]
 set gaps {}
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} { lappend gaps [$blockage getBBox] }
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  if {[$box yMin] > $middle} {
+    lappend gaps [list [$box xMin] [$box yMin] [$box xMax] [$die yMax]]
+  } else {
+    lappend gaps [list [$box xMin] [$die yMin] [$box xMax] [$box yMax]]
+  }
 }
 set moved 0
 foreach inst [$block getInsts] {
@@ -47,12 +57,13 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach gap $gaps {
-    if {$x < [$gap xMin] || $x > [$gap xMax] || $y < [$gap yMin] || $y > [$gap yMax]} continue
+    lassign $gap gap_x0 gap_y0 gap_x1 gap_y1
+    if {$x < $gap_x0 || $x > $gap_x1 || $y < $gap_y0 || $y > $gap_y1} continue
     if {[holds_a_flop $inst $kept]} break
-    if {[$gap yMin] > $middle} {
-      set to [expr {[$gap yMin] - 2 * $row}]
+    if {$gap_y0 > $middle} {
+      set to [expr {$gap_y0 - 4 * $row}]
     } else {
-      set to [expr {[$gap yMax] + $row}]
+      set to [expr {$gap_y1 + 3 * $row}]
     }
     $inst setLocation [$box xMin] $to
     incr moved

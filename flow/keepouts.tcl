@@ -15,6 +15,9 @@ foreach blockage [$block getBlockages] {
 # flops at the macro pins are placed there.
 foreach pair $::plan_blocked_gaps {
   set left [[plan_macro $block [lindex $pair 0]] getBBox]
+  if {[$left xMax] + 2 * $halo >= [[[plan_macro $block [lindex $pair 1]] getBBox] xMin]} {
+    error "keepouts: the gap after [lindex $pair 0] is no wider than its halos"
+  }
   set right [[plan_macro $block [lindex $pair 1]] getBBox]
   set blockage [odb::dbBlockage_create $block [expr {[$left xMax] + $halo}] \
     [expr {max([$left yMin], [$right yMin])}] [expr {[$right xMin] - $halo}] \
@@ -23,8 +26,10 @@ foreach pair $::plan_blocked_gaps {
 }
 
 # MACRO CHECK
-# Every macro must lie inside the core, on the manufacturing grid, turned a quarter, fixed,
-# and clear of the others.
+# Every macro must lie inside the core, on the manufacturing grid, turned or unturned as the
+# plan says, fixed, and clear of the others.
+set facings [dict create]
+foreach {wrapper facing address} [concat $::plan_north $::plan_south] { dict set facings $wrapper $facing }
 set core [$block getCoreArea]
 set grid [ord::microns_to_dbu 0.005]
 set boxes {}
@@ -37,7 +42,10 @@ foreach inst [$block getInsts] {
     error "macros: $name lies outside the core"
   }
   if {[$box xMin] % $grid || [$box yMin] % $grid} { error "macros: $name is off the manufacturing grid" }
-  if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} { error "macros: $name is not turned a quarter" }
+  set turned [expr {[$inst getOrient] in {R90 R270 MXR90 MYR90}}]
+  if {$turned != ([dict get $facings [lindex [split $name "./"] 0]] ne "channel")} {
+    error "macros: $name stands [$inst getOrient], against the plan"
+  }
   if {![$inst isFixed]} { error "macros: $name is not fixed" }
   foreach other $boxes {
     lassign $other other_name x0 y0 x1 y1

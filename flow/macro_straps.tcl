@@ -15,11 +15,16 @@ set reach [ord::microns_to_dbu [expr {$::plan_halo + 28.0}]]
 set via_step [ord::microns_to_dbu 10.0]
 set core [$block getCoreArea]
 
+# The grid makes one met4 to met5 via for its strap crossings and others where the unturned
+# macros' rings meet met5; new vias take the one of the crossings, and every kind joins a strap.
 set via4 ""
+set met4_vias {}
 foreach via [$block getVias] {
-  if {[[$via getBottomLayer] getName] eq "met4" && [[$via getTopLayer] getName] eq "met5"} { set via4 $via }
+  if {[[$via getBottomLayer] getName] ne "met4" || [[$via getTopLayer] getName] ne "met5"} continue
+  lappend met4_vias $via
+  if {[string match *_1600_1600_* [$via getName]]} { set via4 $via }
 }
-if {$via4 eq ""} { error "macro straps: the block grid made no met4 to met5 via" }
+if {$via4 eq ""} { error "macro straps: the block grid made no met4 to met5 via for its strap crossings" }
 
 # HALO STRAPS
 # A block met4 strap that lies wholly in a macro's halo runs along the macro's pin column, less than
@@ -72,7 +77,7 @@ puts "Macro straps: $cut block met4 straps cut out of macro halos"
 # {net x0 y0 x1 y1 ring_x0 ring_x1}, with x0 and x1 the strap's ends
 set straps {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  if {[[$inst getMaster] getType] ne "BLOCK" || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
   set box [$inst getBBox]
   foreach pin {vccd1 vssd1} net {VDD VSS} {
     foreach geometry [[$inst findITerm $pin] getGeometries] {
@@ -149,11 +154,11 @@ foreach net_name {VDD VSS} {
 }
 
 # Vias left under a cut, and met5 pieces left with no via, go.
-proc via_boxes {net via4} {
+proc via_boxes {net vias} {
   set boxes {}
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
-      if {[$shape isVia] && [$shape getBlockVia] eq $via4} { lappend boxes $shape }
+      if {[$shape isVia] && [$shape getBlockVia] in $vias} { lappend boxes $shape }
     }
   }
   return $boxes
@@ -166,7 +171,7 @@ foreach net_name {VDD VSS} {
       if {![$shape isVia] && [$shape getTechLayer] eq $met5} { lappend metal $shape }
     }
   }
-  set vias [via_boxes $net $via4]
+  set vias [via_boxes $net $met4_vias]
   foreach via $vias {
     set covered 0
     foreach shape $metal {
@@ -177,7 +182,7 @@ foreach net_name {VDD VSS} {
     }
     if {!$covered} { odb::dbSBox_destroy $via }
   }
-  set vias [via_boxes $net $via4]
+  set vias [via_boxes $net $met4_vias]
   foreach shape $metal {
     set joined 0
     foreach via $vias {

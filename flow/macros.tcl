@@ -7,8 +7,9 @@ dict for {wrapper place} $places {
   lassign $place inst orient x y width height
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
-  puts [format "Macro %-14s %-6s at %8.2f %8.2f, top edge %.2f um above a %.1f um line" \
-    $wrapper $orient $x $y [expr {fmod($y + $height, $::plan_grid_pitch)}] $::plan_grid_pitch]
+  puts [format "Macro %-14s %-6s at %8.2f %8.2f, bottom %.2f um and top %.2f um past a %.1f um line, left edge %.2f um before one" \
+    $wrapper $orient $x $y [expr {fmod($y, $::plan_grid_pitch)}] [expr {fmod($y + $height, $::plan_grid_pitch)}] \
+    $::plan_grid_pitch [expr {$::plan_grid_pitch - fmod($x, $::plan_grid_pitch)}]]
 }
 
 # HALOS

@@ -14,6 +14,10 @@ set tap_share [expr {0.46 / 33.0}]
 set aspect $::env(OUTLINE_ASPECT)
 set margin 8.0
 
+# the side each macro faces, by wrapper
+set facings [dict create]
+foreach {wrapper facing address} [concat $::plan_north $::plan_south] { dict set facings $wrapper $facing }
+
 set cell_area 0.0
 set macro_area 0.0
 set halo_area 0.0
@@ -23,8 +27,9 @@ foreach inst [$block getInsts] {
   set height [plan_um $block [$master getHeight]]
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $width * $height}]
-    # turned, and with one long side on the core edge, where its halo lies outside the core
-    set halo_area [expr {$halo_area + (2 * $width + $height + 2 * $::plan_halo) * $::plan_halo}]
+    # one side on the core edge, where its halo lies outside the core
+    lassign [plan_size $block $inst [dict get $facings [lindex [split [$inst getName] "./"] 0]]] placed_width placed_height
+    set halo_area [expr {$halo_area + (2 * $placed_height + $placed_width + 2 * $::plan_halo) * $::plan_halo}]
     continue
   }
   set twin [$db findMaster [regsub {__(e?df)} [$master getName] {__s\1}]]
@@ -38,16 +43,16 @@ set core_area [expr {$macro_area + $halo_area + $cell_area / ($target_utilizatio
 set core_width [expr {sqrt($core_area * $aspect)}]
 set core_height [expr {$core_area / $core_width}]
 
-# The bands must fit: five macros across and a middle channel of at least 300 um.
-set least_width 0.0
-foreach {wrapper facing} $::plan_north {
-  set turned_width [plan_um $block [[[plan_macro $block $wrapper] getMaster] getHeight]]
-  set least_width [expr {$least_width + $turned_width + 40.0}]
+# Both bands must fit across, with at least their halos between macros. The channel height is
+# checked once the macros are placed.
+foreach band [list $::plan_north $::plan_south] {
+  set least_width 0.0
+  foreach {wrapper facing address} $band {
+    lassign [plan_size $block [plan_macro $block $wrapper] $facing] placed_width placed_height
+    set least_width [expr {$least_width + $placed_width + 2 * $::plan_halo}]
+  }
+  set core_width [expr {max($core_width, $least_width)}]
 }
-set least_height [expr {[plan_um $block [[[plan_macro $block u_sample_lo] getMaster] getWidth]] \
-  + [plan_um $block [[[plan_macro $block u_acc0] getMaster] getWidth]] + 300.0}]
-set core_width [expr {max($core_width, $least_width)}]
-set core_height [expr {max($core_height, $least_height)}]
 
 # Core edges: x on the 0.46 um site grid, y on the 2.72 um row grid (the floorplan snaps them
 # there). The bottom edge lies 0.8 to 1.5 um above a 6.9 um line, so that the macros flush with

@@ -26,19 +26,21 @@ proc pin_region {edge names pitch centre} {
 }
 
 # WEST
-# The image bus enters at the middle of the channel; the channel stream faces ingress beside
-# u_sample_lo.
-set channel_low [band_edge $places u_acc3 top]
-set channel_high [band_edge $places u_sample_lo bottom]
-pin_region left [port_names {img_in_data[*] img_in_valid}] 0.68 [expr {($channel_low + $channel_high) / 2}]
-set north_top [band_edge $places u_sample_lo top]
-pin_region left [port_names {chan_data[*] chan_valid chan_last chan_user[*] chan_ready}] 0.68 \
-  [expr {($channel_high + $north_top) / 2}]
+# The image bus enters at the middle of the channel and the channel stream just above it,
+# toward ingress and the sample store.
+set channel_low [band_edge $places [lindex $::plan_south 0] top]
+set channel_high [band_edge $places [lindex $::plan_north 0] bottom]
+set channel_middle [expr {($channel_low + $channel_high) / 2}]
+set image_in [port_names {img_in_data[*] img_in_valid}]
+pin_region left $image_in 0.68 $channel_middle
+set stream [port_names {chan_data[*] chan_valid chan_last chan_user[*] chan_ready}]
+pin_region left $stream 0.68 \
+  [expr {$channel_middle + ([llength $image_in] + [llength $stream]) * 0.68 * 1.33 / 2 + 10}]
 
 # EAST
 # The image bus leaves at the middle of the channel, the results just above it.
-set channel_low [band_edge $places u_delay_odd top]
-set channel_high [band_edge $places u_acc2 bottom]
+set channel_low [band_edge $places [lindex $::plan_south end-2] top]
+set channel_high [band_edge $places [lindex $::plan_north end-2] bottom]
 set channel_middle [expr {($channel_low + $channel_high) / 2}]
 set image_out [port_names {img_out_data[*] img_out_valid}]
 pin_region right $image_out 0.68 $channel_middle
@@ -50,7 +52,7 @@ pin_region right $results 0.68 \
 # Over the gap after u_sample_hi, above the ring node.
 lassign [dict get $places $::plan_pin_gap_after] inst orient x y width height
 set gap_low [expr {$x + $width}]
-set next [lindex $::plan_north [expr {[lsearch $::plan_north $::plan_pin_gap_after] + 2}]]
+set next [lindex $::plan_north [expr {[lsearch $::plan_north $::plan_pin_gap_after] + 3}]]
 set gap_high [lindex [dict get $places $next] 2]
 pin_region top [port_names {clk ring_clk rst_n ring_rst_n test_mode scan_en scan_in[*] scan_out[*] \
   ring_in_data[*] ring_in_valid ring_out_data[*] ring_out_valid}] 0.46 [expr {($gap_low + $gap_high) / 2}]

@@ -1,21 +1,35 @@
 # BANDS
 # Hooks run inside a procedure, so the plan lives in the global namespace. Each entry is a
-# wrapper instance and the side that its port 0 faces. The spare width of a band is shared out
-# before each macro and after the last in the ratios of the spaces list.
-set ::plan_north {u_sample_lo west u_sample_hi west u_acc0 east u_acc1 west u_acc2 west}
-set ::plan_north_spaces {1.6 1.0 1.2 1.6 1.0 0.0}
-set ::plan_south {u_acc3 east u_acc4 west u_acc5 west u_delay_even west u_delay_odd west}
-set ::plan_south_spaces {0.0 1.6 1.0 1.0 1.0 0.0}
+# wrapper instance, the side that its port 0 faces and the end that its address pins stand at.
+# The sample store and the delay tables are turned a quarter, with port 0 on a long side
+# facing a gap and the address at the end toward the channel. The accumulators stand
+# unturned, with port 0 on the long edge that faces the channel and the address at the corner
+# named. Each gap between two macros of a band gets their halos, and the rest of the band's
+# width is shared out before each macro and after the last in the ratios of the spaces list.
+set ::plan_north {
+  u_sample_lo west channel u_acc0 channel west u_sample_hi east channel
+  u_delay_even west channel u_delay_odd west channel
+}
+set ::plan_north_spaces {58 17 17 50 25 0}
+set ::plan_south {
+  u_acc1 channel east u_acc5 east channel u_acc2 channel east
+  u_acc3 channel east u_acc4 channel east
+}
+set ::plan_south_spaces {0 1 1 0 0 0}
 
 # Ring, clock, reset and scan pins stand over the gap after this north-band macro.
 set ::plan_pin_gap_after u_sample_hi
 
-# Gaps between macros of a band hold only the flops at the macro pins; the logic stands in the
-# middle channel and the west strip.
+# Gaps that a turned macro's port faces hold only the flops at its pins; the logic stands in the
+# channel.
 set ::plan_blocked_gaps {
-  {u_sample_lo u_sample_hi} {u_sample_hi u_acc0} {u_acc0 u_acc1} {u_acc1 u_acc2}
-  {u_acc3 u_acc4} {u_acc4 u_acc5} {u_acc5 u_delay_even} {u_delay_even u_delay_odd}
+  {u_sample_lo u_acc0} {u_acc0 u_sample_hi} {u_sample_hi u_delay_even} {u_delay_even u_delay_odd}
+  {u_acc5 u_acc2}
 }
+
+# The least channel height between two macros that face each other across it, for the image
+# bus and the units that stand there.
+set ::plan_least_channel 300.0
 
 set ::plan_halo 10.0
 set ::plan_grid_pitch 6.9
@@ -34,28 +48,48 @@ proc plan_macro {block wrapper} {
 proc plan_um {block value} { expr {double($value) / [$block getDbUnitsPerMicron]} }
 
 # ORIENTATION
-# Tries the four quarter turns and keeps the one that puts din0 on the wanted side and addr0
-# at the end toward the middle channel.
-proc plan_orient {inst facing channel} {
+# A turned macro takes the quarter turn that puts din0 on the side it faces and addr0 at the end
+# toward the channel. An unturned one takes the half turn or mirror that puts din0 on the edge
+# toward the channel and addr0 at the corner named.
+proc plan_orient {inst facing address channel} {
   set location [$inst getLocation]
-  foreach orient {R90 R270 MXR90 MYR90} {
+  set orients [expr {$facing eq "channel" ? {R0 R180 MX MY} : {R90 R270 MXR90 MYR90}}]
+  foreach orient $orients {
     $inst setOrient $orient
     $inst setLocation 0 0
     set box [$inst getBBox]
     set mid_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set mid_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     set data [[$inst findITerm "din0\[0\]"] getBBox]
-    set address [[$inst findITerm "addr0\[0\]"] getBBox]
+    set addr [[$inst findITerm "addr0\[0\]"] getBBox]
     set data_x [expr {([$data xMin] + [$data xMax]) / 2.0}]
-    set address_y [expr {([$address yMin] + [$address yMax]) / 2.0}]
-    set side [expr {$data_x < $mid_x ? "west" : "east"}]
-    set end [expr {$address_y < $mid_y ? "south" : "north"}]
-    if {$side eq $facing && $end eq $channel} {
+    set data_y [expr {([$data yMin] + [$data yMax]) / 2.0}]
+    set addr_x [expr {([$addr xMin] + [$addr xMax]) / 2.0}]
+    set addr_y [expr {([$addr yMin] + [$addr yMax]) / 2.0}]
+    if {$facing eq "channel"} {
+      set side [expr {$data_y < $mid_y ? "south" : "north"}]
+      set end [expr {$addr_x < $mid_x ? "west" : "east"}]
+      set wanted [list $channel $address]
+    } else {
+      set side [expr {$data_x < $mid_x ? "west" : "east"}]
+      set end [expr {$addr_y < $mid_y ? "south" : "north"}]
+      set wanted [list $facing $channel]
+    }
+    if {[list $side $end] eq $wanted} {
       $inst setLocation {*}$location
       return $orient
     }
   }
-  error "plan: no quarter turn of [$inst getName] faces $facing with its address $channel"
+  error "plan: no orientation of [$inst getName] faces $facing with its address at $address"
+}
+
+# placed width and height of a wrapper's macro
+proc plan_size {block inst facing} {
+  set master [$inst getMaster]
+  set width [plan_um $block [$master getWidth]]
+  set height [plan_um $block [$master getHeight]]
+  if {$facing eq "channel"} { return [list $width $height] }
+  list $height $width
 }
 
 # PLACES
@@ -71,31 +105,31 @@ proc plan_places {block} {
   foreach {band spaces channel} [list $plan_north $plan_north_spaces south $plan_south $plan_south_spaces north] {
     set sizes {}
     set used 0.0
-    foreach {wrapper facing} $band {
+    foreach {wrapper facing address} $band {
       set inst [plan_macro $block $wrapper]
-      set orient [plan_orient $inst $facing $channel]
-      set master [$inst getMaster]
-      # a quarter turn swaps width and height
-      set width [plan_um $block [$master getHeight]]
-      set height [plan_um $block [$master getWidth]]
+      set orient [plan_orient $inst $facing $address $channel]
+      lassign [plan_size $block $inst $facing] width height
       lappend sizes [list $wrapper $inst $orient $width $height]
       set used [expr {$used + $width}]
     }
     set shares [tcl::mathop::+ {*}$spaces]
-    set spare [expr {$core_ux - $core_lx - $used}]
+    set gaps [expr {[llength $sizes] - 1}]
+    set spare [expr {$core_ux - $core_lx - $used - $gaps * 2 * $::plan_halo}]
     if {$spare < 0} { error "plan: the band needs [format %.1f $used] um and the core is [format %.1f [expr {$core_ux - $core_lx}]] um wide" }
     set x $core_lx
     set last [lindex $sizes end 0]
     foreach size $sizes space [lrange $spaces 0 end-1] {
       lassign $size wrapper inst orient width height
+      if {$wrapper ne [lindex $sizes 0 0]} { set x [expr {$x + 2 * $::plan_halo}] }
       set x [expr {$x + $spare * $space / $shares}]
-      set x [expr {round($x / 0.46) * 0.46}]
+      set x [expr {ceil($x / 0.46 - 1e-6) * 0.46}]
+      if {$x > $core_lx + 0.01 && $orient in {R90 R270 MXR90 MYR90}} { set x [plan_left_x $x] }
       # with no space after it, the last macro is flush with the east core edge
       if {$x + $width > $core_ux || ($wrapper eq $last && [lindex $spaces end] == 0)} {
         set x [expr {$core_ux - $width}]
       }
       if {$channel eq "south"} {
-        set y [expr {[plan_north_top $core_uy] - $height}]
+        set y [plan_north_y $core_uy $height]
       } else {
         set y [plan_south_y $core_ly $height]
       }
@@ -103,22 +137,54 @@ proc plan_places {block} {
       set x [expr {$x + $width}]
     }
   }
+
+  # The macros that face each other across the channel must leave it tall enough.
+  foreach {north_wrapper north_facing north_address} $plan_north {
+    lassign [dict get $places $north_wrapper] inst orient north_x north_y north_width
+    foreach {south_wrapper south_facing south_address} $plan_south {
+      lassign [dict get $places $south_wrapper] inst orient south_x south_y south_width south_height
+      if {$north_x >= $south_x + $south_width || $south_x >= $north_x + $north_width} continue
+      set height [expr {$north_y - $south_y - $south_height}]
+      if {$height < $::plan_least_channel} {
+        error "plan: $north_wrapper and $south_wrapper leave a channel of [format %.1f $height] um"
+      }
+    }
+  }
   return $places
 }
 
-# The router needs each SRAM top edge 0.8 to 1.5 um above a multiple of 6.9 um. A north-band
-# macro is lowered from the core edge, and a south-band one raised off it, by the least step
-# that gets there; the outline keeps that step under one row, so no row is left beside it.
-proc plan_north_top {core_uy} {
-  lassign $::plan_top_edge low high
-  for {set step 0} {$step < 545} {incr step} {
-    set top [expr {$core_uy - $step * 0.005}]
-    set above [expr {fmod($top, $::plan_grid_pitch)}]
-    if {$above >= $low && $above <= $high} { return $top }
+# GCELL EDGES
+# The global router counts tracks in cells of 6.9 um. A macro edge that leaves only a sliver of
+# such a cell free leaves the router a few tracks there that it still routes through, so the
+# edges that face the channel stand a little past a cell line, into a cell that is then mostly
+# free and holds the whole 1.06 um depth of the edge's pins. A south-band top edge lies 0.8 to
+# 1.5 um above a line, and a north-band bottom edge 1.1 to 1.5 um below one. A turned 512x32
+# is exactly 99 cells tall, so its north end then leaves only a sliver of its cell free, where
+# six pins stand; the rows above it stay free for their wires. A north-band macro is lowered
+# from the core edge by the least step that gets there, and a south-band one raised off it. A
+# turned macro's long sides run the length of a gap, so its left edge also stands just left of
+# a line, which puts its right edge just past one.
+set ::plan_north_bottom {5.4 5.8}
+
+proc plan_north_y {core_uy height} {
+  lassign $::plan_north_bottom low high
+  for {set step 0} {$step < 1400} {incr step} {
+    set y [expr {$core_uy - $height - $step * 0.005}]
+    set above [expr {fmod($y, $::plan_grid_pitch)}]
+    if {$above >= $low && $above <= $high} { return $y }
   }
-  error "plan: no north-band position meets the top-edge rule within a row of the core edge"
+  error "plan: no north-band position meets the bottom-edge rule"
 }
 
+proc plan_left_x {x} {
+  lassign $::plan_top_edge low high
+  for {set step 0} {$step < 16} {incr step} {
+    set left [expr {$x + $step * 0.46}]
+    set before [expr {$::plan_grid_pitch - fmod($left, $::plan_grid_pitch)}]
+    if {$before >= $low && $before <= $high} { return $left }
+  }
+  error "plan: no site position meets the left-edge rule"
+}
 
 proc plan_south_y {core_ly height} {
   lassign $::plan_top_edge low high

@@ -6,7 +6,7 @@ from collections import defaultdict
 
 UTILIZATION = (0.42, 0.48)        # cells and taps over the core less macros and halos, as placement starts
 CROWDED = 0.70                    # the same after placement and repair, past which routing fails
-LEAST_CHANNEL_UM = 300.0          # middle channel between the bands, for the image bus
+LEAST_CHANNEL_UM = 300.0          # middle channel between macros that face across it, for the image bus
 TOP_LAYER = "met4"
 LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 CHAINS = 8
@@ -182,8 +182,12 @@ def read_plan(path):
             if depth == 0:
                 break
         plan[key] = text[start + 1:end]
+    # each band entry is a wrapper, the side its port 0 faces and the end of its address pins
     plan["plan_north"] = plan["plan_north"].split()
     plan["plan_south"] = plan["plan_south"].split()
+    for band in ("plan_north", "plan_south"):
+        if len(plan[band]) % 3:
+            raise SystemExit(f"plan: {band} is not a list of wrapper, facing and address entries")
     plan["plan_blocked_gaps"] = re.findall(r"\{(\S+) (\S+)\}", plan["plan_blocked_gaps"])
     return plan
 
@@ -233,28 +237,44 @@ def check_macros(design, masters, plan, faults):
         master = masters.get(component["master"])
         if master and master["class"].startswith("BLOCK"):
             macros[wrapper_of(name)] = (name, component, master)
-    wanted = dict(zip(plan["plan_north"][0::2], plan["plan_north"][1::2]))
-    wanted.update(zip(plan["plan_south"][0::2], plan["plan_south"][1::2]))
-    for wrapper, facing in wanted.items():
+    wanted = {}
+    for band, channel in (("plan_north", "south"), ("plan_south", "north")):
+        entries = plan[band]
+        for wrapper, facing, address in zip(entries[0::3], entries[1::3], entries[2::3]):
+            wanted[wrapper] = (facing, address, channel)
+    for wrapper, (facing, address, channel) in wanted.items():
         if wrapper not in macros:
             faults.add("macro", f"{wrapper} has no macro in the layout")
             continue
         name, component, master = macros[wrapper]
-        if component["orient"] not in TURNS:
-            faults.add("orientation", f"{name} stands {component['orient']}, not turned a quarter")
+        turned = component["orient"] in TURNS
+        if turned != (facing != "channel"):
+            state = "turned a quarter" if turned else "unturned"
+            faults.add("orientation", f"{name} stands {component['orient']} ({state}), against the plan")
             continue
         width, height = placed_size(master, component["orient"])
         data = master["pins"]["din0[0]"]["boxes"][0]
-        x, _ = place_point((data[0] + data[2]) / 2, (data[1] + data[3]) / 2, *master["size"], component["orient"])
-        side = "west" if x < width / 2 else "east"
-        if side != facing:
-            faults.add("orientation", f"{name} has port 0 facing {side}, the plan wants {facing}")
+        addr = master["pins"]["addr0[0]"]["boxes"][0]
+        data_x, data_y = place_point((data[0] + data[2]) / 2, (data[1] + data[3]) / 2, *master["size"], component["orient"])
+        addr_x, addr_y = place_point((addr[0] + addr[2]) / 2, (addr[1] + addr[3]) / 2, *master["size"], component["orient"])
+        if turned:
+            side = "west" if data_x < width / 2 else "east"
+            end = "south" if addr_y < height / 2 else "north"
+            if side != facing or end != channel:
+                faults.add("orientation", f"{name} has port 0 facing {side} and its address at the {end} end, "
+                           f"the plan wants {facing} and {channel}")
+        else:
+            side = "south" if data_y < height / 2 else "north"
+            end = "west" if addr_x < width / 2 else "east"
+            if side != channel or end != address:
+                faults.add("orientation", f"{name} has port 0 facing {side} and its address at the {end} corner, "
+                           f"the plan wants {channel} and {address}")
     return macros
 
 
 def check_channel(design, masters, plan, macros, faults):
-    north = [box_of(macros[w][1], masters) for w in plan["plan_north"][0::2] if w in macros]
-    south = [box_of(macros[w][1], masters) for w in plan["plan_south"][0::2] if w in macros]
+    north = [box_of(macros[w][1], masters) for w in plan["plan_north"][0::3] if w in macros]
+    south = [box_of(macros[w][1], masters) for w in plan["plan_south"][0::3] if w in macros]
     least = None
     for top in north:
         for bottom in south:
@@ -381,7 +401,7 @@ def check_keepouts(design, masters, macros, faults):
 def check_pins(design, plan, macros, masters, faults):
     die = design["die"]
     gap = None
-    north = plan["plan_north"][0::2]
+    north = plan["plan_north"][0::3]
     after = plan["plan_pin_gap_after"]
     if after in macros and after in north and north.index(after) + 1 < len(north):
         following = north[north.index(after) + 1]

@@ -5,7 +5,7 @@ DESIGN vfe ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2400000 1500000 ) ;
 COMPONENTS 4 ;
-    - u_acc0.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 1000000 1000000 ) N + HALO 10000 10000 10000 10000 ;
+    - u_acc0.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 1000000 1000000 ) S + HALO 10000 10000 10000 10000 ;
     - ring_flag_q sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 1200000 600000 ) N ;
     - u_sync.stage_0 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 1210000 600000 ) N ;
     - halo_buffer sky130_fd_sc_hd__nand2_1 + PLACED ( 995000 1100000 ) N ;
