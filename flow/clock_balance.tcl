@@ -140,7 +140,8 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 # none. Every branch on the nets that feed the taps, a tap buffer or a gate, is brought to the
 # latest one by pads in front of it.
 set feeds {}
-foreach tap [get_nets clk_tap_*] {
+set taps [get_nets -quiet clk_tap_*]
+foreach tap $taps {
   set buffer [[net_driver [sta::sta_to_db_net $tap]] getInst]
   lappend feeds [[$buffer findITerm A] getNet]
 }
@@ -152,9 +153,8 @@ foreach feed [lsort -unique $feeds] {
     if {[llength $registers]} { lappend branches [list $iterm $registers [mean_late_rise $registers]] }
   }
 }
-set target [tcl::mathfunc::max {*}[lmap branch $branches { lindex $branch 2 }]]
-
 set pads {}
+if {[llength $branches]} { set target [tcl::mathfunc::max {*}[lmap branch $branches { lindex $branch 2 }]] }
 foreach branch $branches {
   lassign $branch input registers mean
   set inst [$input getInst]
@@ -197,7 +197,7 @@ proc hang_macro {block buffer net} {
   estimate_parasitics -placement
 }
 
-proc best_candidate {candidates own_delay goal tolerance} {
+proc best_candidate {name candidates own_delay goal tolerance} {
   set best ""
   set best_arrival -1
   foreach candidate $candidates {
@@ -207,20 +207,23 @@ proc best_candidate {candidates own_delay goal tolerance} {
       set best_arrival $arrival
     }
   }
-  if {$best eq ""} { error "clock balance: no net of the tree is early enough" }
+  if {$best eq ""} { error "clock balance: no net of the tree within reach of $name is early enough for [format %.3f $goal] ns" }
   return $best
 }
 
+# With the builder's own tree the ungated nets below the root serve instead of the taps.
+set roots [expr {[llength $taps] ? $taps : [get_nets -of_objects [get_ports [get_property [get_clocks clk] sources]]]}]
 set candidates {}
-foreach net [get_nets clk_tap_*] {
+foreach net $roots {
   foreach net [ungated_nets [sta::sta_to_db_net $net]] {
-    set driver [net_driver $net]
+    if {[catch {net_driver $net} driver]} continue
     set box [[$driver getInst] getBBox]
     lappend candidates [list $net [late_rise $driver] [$box xMin] [$box yMin]]
   }
 }
 
-set reach [expr {500 * [$block getDbUnitsPerMicron]}]
+# The pocket macro's clock pin stands about 460 um above the trunk.
+set reach [expr {700 * [$block getDbUnitsPerMicron]}]
 foreach macro [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
   set name [get_full_name $macro]
   set arrivals [lmap flop [pin_flops $macro] { clock_arrival $flop/CLK }]
@@ -238,7 +241,7 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
   # The buffer's own delay depends on where it stands, so the choice is made twice.
   foreach pass {first second} {
     set own_delay [expr {[late_rise $clock_pin] - [late_rise [$buffer findITerm A]]}]
-    hang_macro $block $buffer [best_candidate $near $own_delay $goal $tolerance]
+    hang_macro $block $buffer [best_candidate $name $near $own_delay $goal $tolerance]
   }
 
   # The port 1 pin at the far end of the macro comes later, so port 0 aims half that early.

@@ -66,6 +66,37 @@ foreach iterm [$port_net getITerms] {
 }
 puts "Clock structure: [$port_net getName] has [llength $gates] clock gates, [llength $registers] free registers and [llength $macro_pins] macro clock pins"
 
+# BUILDER'S OWN TREE
+# With CLOCK_TREE = builder the tree builder takes every register and gate of both clocks from
+# the port, and only the macro clock pins get the buffers below, hung on the built tree by the
+# balance after it.
+if {$::env(CLOCK_TREE) eq "builder"} {
+  set macro_cell sky130_fd_sc_hd__clkbuf_16
+  set trunk {}
+  set trunk_nets {}
+  foreach macro [lsort -unique [lmap iterm $macro_pins { $iterm getInst }]] {
+    set port_zero [$macro findITerm clk0]
+    lassign [box_um $block [$port_zero getBBox]] lx ly ux uy
+    set wrapper [lindex [split [$macro getName] "./"] 0]
+    set net [clock_net $block clk_macro_$wrapper]
+    foreach iterm $macro_pins {
+      if {[$iterm getInst] eq $macro} { move_sink $iterm $net }
+    }
+    lappend trunk [clock_buffer $block clk_macro_$wrapper $macro_cell [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}] $port_net $net]
+    lappend trunk_nets $net
+  }
+  detailed_placement
+  foreach inst $trunk {
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+  }
+  foreach net $trunk_nets { $net setDoNotTouch 1 }
+  set clock_buffers [lmap size {1 2 4 8 16} { string cat sky130_fd_sc_hd__clkbuf_ $size }]
+  set ::env(CTS_ARGS) "$::env(CTS_ARGS) -no_inverters -buf_list {$clock_buffers}"
+  puts "Clock structure: the builder's own tree, [llength $trunk] macro clock buffers"
+  return
+}
+
 # CHANNEL AND PIN GAP
 # The trunk runs straight along the middle channel at the middle of the height that is clear of
 # both bands over the whole width. The entry comes down the gap of the north band under the pin.
