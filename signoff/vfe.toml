@@ -1,10 +1,14 @@
 include = "signoff/vfe.limits.toml"
 design = "designs/vfe.json"
 
+# The build folder of the layout judged; a trial layout is judged with -D build=FOLDER.
+[vars]
+build = "build/vfe"
+
 [files]
-synth = "build/vfe/synth.v"
-def = "build/vfe/6_final.def"
-gds = "build/vfe/6_final.gds"
+synth = "$build/synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -72,11 +76,11 @@ output_ns = [0.0, 18.0]
 # The kit's SRAM LEFs carry no antenna data; the flow's copies give each input pin a gate area.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/vfe/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/vfe/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["*/addr0", "*/addr1", "*/wmask0"]
