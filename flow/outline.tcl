@@ -55,7 +55,7 @@ foreach band [list $::plan_north $::plan_south] {
 }
 
 # Core edges: x on the 0.46 um site grid, y on the 2.72 um row grid (the floorplan snaps them
-# there). The bottom edge lies 0.8 to 1.5 um above a 6.9 um line, so that the macros flush with
+# there). The bottom edge lies 1.1 to 1.5 um above a 6.9 um line, so that the macros flush with
 # it meet the top-edge rule; the top edge lies within a row above such a height, so that the
 # north band can be lowered onto one with no row left above it.
 proc row_edge {from low high} {

@@ -15,7 +15,7 @@ set ::plan_south {
   u_acc1 channel east u_acc5 east channel u_acc2 channel east
   u_acc3 channel east u_acc4 channel east
 }
-set ::plan_south_spaces {0 1 1 0 0 0}
+set ::plan_south_spaces {0 0 1 0 0 0}
 
 # Ring, clock, reset and scan pins stand over the gap after this north-band macro.
 set ::plan_pin_gap_after u_sample_hi
@@ -33,7 +33,7 @@ set ::plan_least_channel 300.0
 
 set ::plan_halo 10.0
 set ::plan_grid_pitch 6.9
-set ::plan_top_edge {0.8 1.5}
+set ::plan_top_edge {1.1 1.5}
 
 # MACRO LOOKUP
 # The macro cell sits inside its wrapper, so the wrapper name is the first part of its name.
@@ -114,27 +114,51 @@ proc plan_places {block} {
     }
     set shares [tcl::mathop::+ {*}$spaces]
     set gaps [expr {[llength $sizes] - 1}]
-    set spare [expr {$core_ux - $core_lx - $used - $gaps * 2 * $::plan_halo}]
+    # a site for each macro is kept back for rounding onto the site grid
+    set spare [expr {$core_ux - $core_lx - $used - $gaps * 2 * $::plan_halo - [llength $sizes] * 0.46}]
     if {$spare < 0} { error "plan: the band needs [format %.1f $used] um and the core is [format %.1f [expr {$core_ux - $core_lx}]] um wide" }
     set x $core_lx
     set last [lindex $sizes end 0]
+    set xs {}
     foreach size $sizes space [lrange $spaces 0 end-1] {
       lassign $size wrapper inst orient width height
       if {$wrapper ne [lindex $sizes 0 0]} { set x [expr {$x + 2 * $::plan_halo}] }
       set x [expr {$x + $spare * $space / $shares}]
       set x [expr {ceil($x / 0.46 - 1e-6) * 0.46}]
-      if {$x > $core_lx + 0.01 && $orient in {R90 R270 MXR90 MYR90}} { set x [plan_left_x $x] }
       # with no space after it, the last macro is flush with the east core edge
       if {$x + $width > $core_ux || ($wrapper eq $last && [lindex $spaces end] == 0)} {
         set x [expr {$core_ux - $width}]
       }
+      lappend xs $x
+      set x [expr {$x + $width}]
+    }
+
+    # A turned macro moves to the nearest site that meets the left-edge rule, within its gaps'
+    # halos, so that no other macro moves.
+    for {set index 1} {$index < [llength $sizes] - 1} {incr index} {
+      lassign [lindex $sizes $index] wrapper inst orient width height
+      if {$orient ni {R90 R270 MXR90 MYR90}} continue
+      set low [expr {[lindex $xs $index-1] + [lindex $sizes $index-1 3] + 2 * $::plan_halo}]
+      set high [expr {[lindex $xs $index+1] - 2 * $::plan_halo - $width}]
+      set x [lindex $xs $index]
+      foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15} {
+        set moved [expr {$x + $step * 0.46}]
+        if {$moved < $low - 1e-6 || $moved > $high + 1e-6} continue
+        if {[plan_left_edge_meets $moved]} {
+          lset xs $index $moved
+          break
+        }
+      }
+    }
+
+    foreach size $sizes x $xs {
+      lassign $size wrapper inst orient width height
       if {$channel eq "south"} {
         set y [plan_north_y $core_uy $height]
       } else {
         set y [plan_south_y $core_ly $height]
       }
       dict set places $wrapper [list $inst $orient $x $y $width $height]
-      set x [expr {$x + $width}]
     }
   }
 
@@ -157,7 +181,7 @@ proc plan_places {block} {
 # The global router counts tracks in cells of 6.9 um. A macro edge that leaves only a sliver of
 # such a cell free leaves the router a few tracks there that it still routes through, so the
 # edges that face the channel stand a little past a cell line, into a cell that is then mostly
-# free and holds the whole 1.06 um depth of the edge's pins. A south-band top edge lies 0.8 to
+# free and holds the whole 1.06 um depth of the edge's pins. A south-band top edge lies 1.1 to
 # 1.5 um above a line, and a north-band bottom edge 1.1 to 1.5 um below one. A turned 512x32
 # is exactly 99 cells tall, so its north end then leaves only a sliver of its cell free, where
 # six pins stand; the rows above it stay free for their wires. A north-band macro is lowered
@@ -176,14 +200,10 @@ proc plan_north_y {core_uy height} {
   error "plan: no north-band position meets the bottom-edge rule"
 }
 
-proc plan_left_x {x} {
+proc plan_left_edge_meets {x} {
   lassign $::plan_top_edge low high
-  for {set step 0} {$step < 16} {incr step} {
-    set left [expr {$x + $step * 0.46}]
-    set before [expr {$::plan_grid_pitch - fmod($left, $::plan_grid_pitch)}]
-    if {$before >= $low && $before <= $high} { return $left }
-  }
-  error "plan: no site position meets the left-edge rule"
+  set before [expr {$::plan_grid_pitch - fmod($x, $::plan_grid_pitch)}]
+  expr {$before >= $low && $before <= $high}
 }
 
 proc plan_south_y {core_ly height} {

@@ -98,10 +98,10 @@ names = ["chan_user[1]"]
 reason = "chan_user[1] is the reserved emission-abort flag, which the base revision does not read"
 
 # OUTLINE
-# Frozen with the RTL: the die that 45% starting utilization gave, 2356.12 x 1577.60 um.
+# The die that 45% starting utilization gives on the frozen RTL at 1.59:1, 2433.40 x 1528.64 um.
 [[goal]]
 figure = "die_area_um2"
-max = 3717015
+max = 3719793
 
 # CROSSINGS
 # Both clocks are asynchronous. Each raw reset reaches only its own two-flop synchronizer.
