@@ -6,8 +6,9 @@ finding below is a concrete case that broke the plan as first written, with
 the fix now in the specification and the test or run that covers it. Findings
 R15 to R17 come from a second reading of the plan, against the same
 requirements. F1 to F7 come from a reading of the floorplan's channel
-arithmetic, and E1 to E5 from a reading of the ECO revision's specification,
-each against the requirements alone.
+arithmetic, E1 to E5 from a reading of the ECO revision's specification, and
+F8 to F11 from a reading of the 1.59:1 floorplan's comparison of
+arrangements, each against the requirements alone.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +216,45 @@ each against the requirements alone.
      - A two-port accumulator gap carries about 150 pins and needs about
        55 um; the plan's shares give 59 um or more to each.
      - ``make floorplan-check``; Floorplan section.
+   * - F8
+     - moderate
+     - The 0.37 um a pin was taken over a gap's whole width, halos included.
+       By that measure B's sample store gaps passed, yet they overflowed, and
+       E's ``u_acc5`` to ``u_acc2`` gap (78 pins in 30.3 um) is tighter than
+       B's failing pin gap.
+     - The gap table gives each gap's pins, need and width, and notes that
+       the rule did not foresee B's overflow, which came from the sample
+       macros' north-end pins and the west strip's mouth. ``u_acc5`` stands
+       83 um taller than ``u_acc2``, so most of its port 0 faces the channel
+       above the gap.
+     - runs/16 (16a; run 16 routes that gap with no overflow and no
+       violation).
+   * - F9
+     - moderate
+     - The 10% margin does not hold in E's east section for every placement:
+       the trials reached 1,052 nets against the 1,046 line, and the shipped
+       layout leaves 27 nets. The ECO changes logic beside the accumulators
+       under that section.
+     - Listed as open in the README: the east section is where a later
+       change runs out first. A taller section (440 um) costs area that the
+       45% utilization and the area goal do not leave, and a change of the
+       peak unit's bank multiplexer is an RTL change. The ECO revision's cuts
+       are counted too.
+     - runs/16; ``make channel-cuts`` on both revisions.
+   * - F10
+     - minor
+     - One south gap was 14.7 um, under its two halos, because the left-edge
+       rule moved each turned macro and the last gap took the sum.
+     - A turned macro now moves only within its own gaps, a site per macro is
+       kept back for rounding, and every gap has at least its two halos.
+     - ``flow/plan.tcl``; run 16's floorplan log.
+   * - F11
+     - minor
+     - A south top edge 0.8 um past a gcell line left 0.26 um of its 1.06 um
+       pins in the macro's own gcell.
+     - South top edges and turned macros' left edges stand 1.1 to 1.5 um past
+       a line, as the north bottom edges do.
+     - ``flow/plan.tcl``; run 16's floorplan log.
    * - E1
      - serious
      - ECO revision: a flagged ``chan_last`` that cut an emission early, taken

@@ -288,12 +288,10 @@ clock port, the gates, the registers and the macros by query:
   after ``u_sample_hi`` to the trunk line, the middle of the band that is clear
   of both macro rows over the whole width.
 - Eight ``clkbuf_16`` taps stand at the middles of eight equal slices of the
-  core's width, fed in pairs by arm buffers at the foot of the entry, two arms
-  west and three east.
+  core's width, fed in pairs by arm buffers at the foot of the entry.
 - Each clock gate is moved to the centroid of its registers and fed from the
-  nearest tap. A gate whose registers span more than two slices (three in the
-  correlator and one in the peak unit) is fed one stage ahead of the taps.
-  Free registers hang on the nearest tap.
+  nearest tap. A gate whose registers span more than two slices is fed one
+  stage ahead of the taps. Free registers hang on the nearest tap.
 - Each SRAM gets one ``clkbuf_16`` for both clock pins.
 - The tree builder builds the tree behind every gate first, then below the
   taps (``-clk_nets``). ``ring_clk`` gets the builder's own tree.
@@ -302,19 +300,52 @@ clock port, the gates, the registers and the macros by query:
   buffer on the tree net whose arrival is nearest below the middle of its pin
   flops' arrivals.
 
-The targets follow from the floorplan. The clock pin stands about 780 um above
-the channel and no tap is more than about 1,200 um of met3 and met4 from the
-foot of the entry. At about 0.16 ohm and 0.2 fF a micron that adds about 25 ps
-of wire delay, so the cells set the timing: a ``clkbuf_16`` stage takes 0.25
-to 0.4 ns at the slow corner, and root, arm and tap bring the clock to the
-taps in about 1.5 ns. Behind the taps most gated branches take 1.2 to 1.5 ns
-and the widest (192 registers over 1,250 um) about 2 ns, which is why the
-widest gates are fed a stage early. The insertion target is therefore 3.4 ns
-at the slow corner, under 30% of the period, and the skew target is the
-builder's 150 ps bound, which keeps the registers at the ports well inside 3%
-of the period (364 ps) of their mean arrival. The 5% derate on the part of
-the tree below the arms, about 2.3 ns, costs up to 0.23 ns on paths whose
-launch and capture part there.
+The targets follow from the floorplan. The clock pin stands over the pin gap
+about 690 um above the trunk line, which runs 343 um clear between the bands,
+and the farthest tap is about 1,350 um of met3 and met4 from the foot of the
+entry. At about 0.16 ohm and 0.2 fF a micron that adds about 30 ps of wire
+delay, so the cells set the timing: a ``clkbuf_16`` stage takes 0.25 to
+0.4 ns at the slow corner, root, arm and tap bring the clock to the taps in
+about 1.5 ns, and the gated branches behind them take 1.2 to 2 ns. The
+insertion target is therefore 3.4 ns at the slow corner, under 30% of the
+period. Inside one branch the builder keeps its 150 ps bound, and the balance
+brings the branches of a tap to within 20 ps of one mean. Registers in
+different branches share the tree only down to an arm, so the 5% derates on
+the rest, about 2.4 ns at the slow corner, add up to 0.24 ns between them.
+The target for the sign-off's clock skew is therefore 0.4 ns, and the
+registers at the ports must stay within 3% of the period (364 ps) of their
+mean arrival.
+
+We compared the designed structure with the builder's own tree on the same
+placement, each routed and timed by the sign-off's timing checks (runs/16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner unless stated
+     - Designed structure
+     - Builder's own tree
+   * - sign-off clock latency (ns)
+     - 3.40
+     - 4.08
+   * - sign-off clock skew (ns)
+     - 0.366
+     - 0.755
+   * - port registers from their mean (ns)
+     - 0.105
+     - 0.394
+   * - func setup slack (ns)
+     - +0.815
+     - +0.640
+   * - hold slack, fast corner (ns)
+     - +0.045
+     - +0.037
+
+The builder's own tree misses both targets on this floorplan, because its
+clusters follow the long narrow sections and its top levels come down the pin
+gap to registers up to 1,400 um away. The designed structure meets them and
+leaves 0.18 ns more setup slack, so it stays. ``CLOCK_TREE = builder`` in
+``flow/config.mk`` builds the other one for such a comparison.
 
 The trunk carries no non-default rule: with double spacing its nets detoured
 further in the crowded channel (runs/13). Below the taps the builder keeps
@@ -323,18 +354,17 @@ is read again, so that the port budgets count from the built tree's mean
 arrival, the scan chains are stitched again by clock leaf, and then setup and
 hold are repaired. The macros' read data is taken on the falling edge, so the
 flops at a macro's pins and its clock pins are compared on the edge that each
-acts on. The measured figures are in runs/13 and the README.
+acts on. The measured figures are in runs/16 and the README.
 
 Floorplan
 ---------
 
 The outline is a rectangle with its long side west to east, sized so that the
 standard cells, counted as their scan twins, and the taps fill 45% of the core
-less the macros and their 10 um halos when placement starts. The macros stand
-in two bands with a channel between them from the west edge to the east edge.
-All ten are turned 90 degrees so that five fit across each band. A turned
-512x32 is 683 um tall and a turned 256x32 is 480 um, so the bands are
-staggered and no 512x32 faces another across the channel:
+less the macros and their 10 um halos when placement starts. With the core at
+1.6:1 that gives a die of 2,433.40 x 1,528.64 um (1.59:1, 3,719,793 um2). The
+macros stand in two bands with a channel between them from the west edge to
+the east edge:
 
 .. list-table::
    :header-rows: 1
@@ -342,110 +372,207 @@ staggered and no 512x32 faces another across the channel:
    * - Band
      - West to east
    * - north
-     - ``u_sample_lo``, ``u_sample_hi``, ``u_acc0``, ``u_acc1``, ``u_acc2``
+     - ``u_sample_lo``, ``u_acc0``, ``u_sample_hi``, ``u_delay_even``,
+       ``u_delay_odd``
    * - south
-     - ``u_acc3``, ``u_acc4``, ``u_acc5``, ``u_delay_even``, ``u_delay_odd``
+     - ``u_acc1``, ``u_acc5``, ``u_acc2``, ``u_acc3``, ``u_acc4``
 
-Each macro's port 0 faces the gap or edge nearest the logic that uses it, with
-its address and controls at the end toward the channel. Soft placement
-blockages cover every gap between two macros of a band, so that only the flops
-at the macro pins stand there. Ingress sits in the west strip beside the
-sample store, the window, crossbar, lanes and correlator in the channel at the
-mouths of the accumulator gaps, and the peak unit and result FIFO to the east.
-The image bus enters at mid-height on the west and leaves on the east. Ring,
-clock, reset and scan pins are on the north edge over the gap between
-``u_sample_hi`` and ``u_acc0``.
+The four 512x32 are turned a quarter and all stand in the north band, so every
+narrow part of the channel has its tall macro on the same side and the channel
+runs straight over the whole width (343 um clear between the bands). The
+accumulators stand unturned in the south band, with port 0 on the long edge
+that faces the channel and the address at one corner. ``u_acc5`` is turned,
+because five unturned accumulators do not fit across the band, and stands
+below ``u_acc0``, the one accumulator in the north band. That pair leaves a
+pocket 626 um tall between the two sample macros, and the sample store's two
+read ports open into it:
+
+- ``u_sample_lo`` has port 0 (ingress writes) toward the west strip and port 1
+  (window reads) toward the gap before ``u_acc0``.
+- ``u_sample_hi`` has port 1 toward the gap after ``u_acc0`` and port 0 toward
+  the pin gap.
+- The delay tables have port 0 toward the west, into the pin gap and the gap
+  between them.
+- A turned macro has its address and controls at the end toward the channel.
+
+Ingress sits at the west end of the channel, the window, crossbar and lanes in
+and around the pocket, and the correlator and peak unit in the two narrow
+sections east of it. The image bus enters at the middle of the channel on the
+west and leaves at its middle on the east. Ring, clock, reset and scan pins are
+on the north edge over the gap between ``u_sample_hi`` and ``u_delay_even``.
+
+Soft placement blockages cover each gap that a turned macro's port faces, so
+that only the flops at the macro pins stand there. Each gap of a band first
+gets the two halos, and the band's remaining width is shared out in the ratios
+of ``flow/plan.tcl``. A gap needs about 0.37 um for each pin that faces it
+(the width in which 150 pins ran out of release 1.0's accumulator gaps), and
+``make channel-cuts`` lists the connected pins of each macro side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Pins facing it
+     - Needed (um)
+     - Width (um)
+   * - west strip, ``u_sample_lo`` port 0
+     - 40
+     - 15
+     - 65.8
+   * - ``u_sample_lo`` to ``u_acc0``
+     - 44
+     - 16
+     - 39.3
+   * - ``u_acc0`` to ``u_sample_hi``
+     - 39
+     - 14
+     - 37.7
+   * - pin gap, ``u_sample_hi`` to ``u_delay_even``, with 56 block pins
+     - 168
+     - 62
+     - 80.3
+   * - ``u_delay_even`` to ``u_delay_odd``
+     - 75
+     - 28
+     - 47.8
+   * - ``u_acc1`` to ``u_acc5``
+     - 11
+     - 4
+     - 21.2
+   * - ``u_acc5`` to ``u_acc2``, ``u_acc5`` port 0
+     - 78
+     - 29
+     - 37.2
+   * - between the other accumulators
+     - 13
+     - 5
+     - 20.2 and 21.6
+
+The widths include the halos. The rule did not foresee the overflow of
+arrangement B below, which came at the mouths of the sample store's gaps and
+along the die's north margin, where the sample macros' far-end pins stand, so
+those gaps are kept well over it. ``u_acc5`` stands 83 um taller than
+``u_acc2``, so the upper part of its port 0 faces the channel itself.
+
+The global router counts tracks in cells of 6.9 um, and a macro edge that
+leaves only a sliver of such a cell free leaves the router a few tracks that it
+still routes through. The edges that face the channel therefore stand a little
+past a cell line, into a cell that is then mostly free and holds the whole
+1.06 um depth of the edge's pins: a south-band top edge 1.1 to 1.5 um above a
+line and a north-band bottom edge 1.1 to 1.5 um below one. A turned 512x32 is
+exactly 99 cells tall, so its north end then leaves a sliver, where six pins
+stand and the free rows above carry their wires. A turned macro's left edge
+also stands 1.1 to 1.5 um left of a line, moved within its own gaps, which
+puts its right edge just past one. Row pieces under 14 um that a gap leaves
+are dropped with their taps, since no strap reaches their rails.
 
 Channel arithmetic
 ~~~~~~~~~~~~~~~~~~
 
 Only met1 and met3 run west to east below met5, and the SRAMs block met1 to
-met3 over their area, so every net with pins on both sides of a vertical cut
-crosses it inside the channel. Where a turned 512x32 (683.1 um) faces a turned
-256x32 (479.8 um), the channel is 394 um tall at 1.49:1 and 349 um at 1.6:1.
-It is about 550 um where two 256x32 face each other, in a section about 500 um
-long near the middle.
-
-A micron of channel height holds 1.47 met3 tracks (0.68 um pitch) and 2.94 met1
-tracks (0.34 um), but the rails and the cells' pins leave the global router
-about 73% of met1, so about 3.6 horizontal tracks a micron. With a reserve of
-r for the detailed router a section of height h offers (1 - r) x 3.6 x h
-tracks. A net across a cut takes 1.32 tracks on average, the share that
-Steiner branches and detours add: run 10 needed 1,338 tracks for 1,016 nets
-across a 394 um section (61 over at r = 0.1). A 349 um section therefore
-carries about 850 nets at r = 0.1 and 900 at r = 0.05, and a 394 um section
-about 970 and 1,020.
+met4 over their area, so every net with pins on both sides of a vertical cut
+crosses it inside the channel. A micron of channel height holds 1.47 met3
+tracks (0.68 um pitch) and 2.94 met1 tracks (0.34 um), of which the rails and
+the cells' pins leave the global router about 73%, so about 3.6 horizontal
+tracks. The global router keeps back none of them (Floorplan). A net across a
+cut takes 1.32 tracks on average, the share that Steiner branches and detours
+add (run 10 needed 1,338 tracks for 1,016 nets across a 394 um section). A
+section of height h therefore carries about 2.73 h nets. We keep the worst
+cut of every section at least 10% under that, so that the result does not
+hang on one placement: at most 1,046 nets across a 426 um section.
 
 ``make channel-cuts`` counts the nets across each cut by the unit that drives
-them. On the 1.6:1 outline with the run 10 set-up (runs/12) the worst cuts of
-the two narrow sections carried:
+them. A cut in a gap between two macros of a band is bounded by the lower of
+the two, and a net whose pins all lie above the channel, or all below it,
+crosses in a gap and is left out. Every trial's cuts had the same three
+parts:
+
+- the image bus, 129 nets at every cut between its two register stages;
+- the clock tree, the ring and configuration nets and the pin nets of the
+  macros near the cut, 100 to 250;
+- the nets inside the large unit that the cut passes through. At its middle
+  the beamformer gave 640 to 780 (the window's 512 bits fan out to all eight
+  lanes) and the correlator with the peak unit 600 to 700 (the peak unit's
+  eight angle banks of 185 bits meet at one multiplexer).
+
+A narrow section of about 426 um (1,162 nets, 1,046 with the margin) can
+therefore take the middle of one of these two clusters only with nothing else
+beside it, and an arrangement must give one of them a taller section. We
+compared five arrangements at 1.59:1, each within the area goal at 45%
+starting utilization, and judged each at global route after the tree
+(runs/16). Pin demand counts the connected macro pins that face each gap
+(``make channel-cuts`` lists them by macro side) at 0.37 um of gap a pin, the
+width in which 150 pins ran out of release 1.0's accumulator gaps:
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit driving the net
-     - West, x = 808 um
-     - East, x = 1,608 um
-   * - beamformer (window, crossbar, lanes, delay generator)
-     - 591
-     - 48
-   * - correlator
-     - 30
-     - 329
-   * - peak unit
-     - 0
-     - 266
-   * - image bus
-     - 129
-     - 129
-   * - clock tree
-     - 39
-     - 84
-   * - accumulator pin flops and port logic
-     - 58
-     - 74
-   * - delay-table pin flops
-     - 67
-     - 36
-   * - ring node, bridge and registers
-     - 56
-     - 0
-   * - other
-     - 8
-     - 1
-   * - total
-     - 978
-     - 967
+   * - Arrangement
+     - Channel sections (height x length, um)
+     - Gap width after halos, north and south (um)
+     - Worst cuts (nets against the 10% line)
+     - Global route
+   * - A, release 1.0's: all ten turned, bands staggered
+     - 346 x 900 west, 552 x 500, 349 x 900 east
+     - 310, 310
+     - 978 and 967 against 849 and 856 (runs/12, counted before cuts in gaps
+       were bounded)
+     - 2,302 tracks over (runs/12)
+   * - B, accumulators unturned with port 0 on the channel, sample store
+       north-west and delay tables south-east, both turned
+     - 429 x 936 west, 714 x 556, 431 x 878 east
+     - 62, 62
+     - 1,046 west and 1,014 east against 1,054 and 1,058
+     - 156 tracks over, at the sample store's gaps, whose 40, 75 and 100
+       pins had 24, 37 and 41 um
+   * - C, as B with ``u_acc0`` turned, port 0 east, for wider gaps
+     - 429 x 936 west, 633 and 714 x 556, 431 x 878 east
+     - 144, 62
+     - 1,017 to 1,130 west and 959 to 979 east in three trials: the
+       beamformer's middle stands in the west section
+     - 8 to 11 tracks over
+   * - D, as C with ``u_acc0`` between the sample macros
+     - 429 under each sample macro, 632 between them, 431 east
+     - 144, 62
+     - at most 971 across the narrow sections
+     - 802 tracks over: the narrow sections under ``u_sample_hi`` and over
+       the delay tables lie on opposite sides and overlap by only 145 um of
+       height, so every wire east turns in one 145 um square
+   * - E, the four 512x32 in the north band, ``u_acc0`` unturned between the
+       sample macros over a turned ``u_acc5``
+     - 426 x 482, 626 and 708 x 480, 426 x 417, 426 x 881
+     - 181, 20
+     - 925 to 985 west and 953 to 1,052 east in ten trials; 925 and 1,026
+       against 1,045 in the chosen layout
+     - 1 to 9 tracks over with 5% of met1, met2 and met4 kept back; none with
+       none kept back, and the detailed route clean
 
-Only part of this is set by the data flow: the image bus (128 bits and valid,
-in exactly two register stages), the SRAM read data and the accumulators'
-read and write data (384 bits between the lanes and their macros, more where a
-lane's 24-bit word is split over two macros, as lanes 1, 2, 5 and 6 are).
-The rest follows from where the placer puts each unit along the channel. The
-beamformer spread over 900 um of the west section and the correlator and
-peak unit over the east one, so their own wide buses crossed the narrow
-sections many times over.
+We keep E. It is the only arrangement in which the channel runs straight and
+the beamformer's middle stands in a tall section, because both of the sample
+store's read ports open into the pocket. Its narrow sections then carry the
+tail of the beamformer in the west and the correlator with the peak unit in the
+east, and the worst cut of the chosen layout is the east one, 1,026 nets
+against 1,045 at the 10% line (run 16). The trials of E put that cut between
+953 and 1,052, so the margin holds for the layout we ship but not for every
+placement that small changes of the gaps gave: the east section is where a
+later change would run out first. Placement gave the same cells at four and
+at eight threads.
 
-Three attempts to bring the 1.6:1 outline under the bound are recorded in
-runs/12: the units held in the wide section by placement regions, the
-beamformer alone held there, and fewer cells in the narrow sections (no
-padding in global placement, a smaller reserve). None gave a global route
-without overflow on which we could rely, so the outline stays at 1.49:1. For
-it we plan for at most about 1,000 nets across a narrow cut:
+We also weighed two ways of placing the units by the data flow:
 
-- The router keeps back 5% of met1, met2 and met4 and none of met3. The
-  detailed router routed a 1.6:1 trial clean on that.
-- The clock enters over its gap and runs as one trunk along the channel
-  (Clock tree).
-- Global placement pads cells by two sites a side and keeps none of the
-  buffering that timing-driven placement tries on the way (runs/11).
-
-The gaps between the macros of a band share the band's spare width, 314 um at
-1.49:1, in the ratios of ``flow/plan.tcl``. A gap that two accumulator ports
-face carries about 150 pins, for which 55 um of met2 and met4 serve at the
-same reserve and factor. The pin gap after ``u_sample_hi`` also carries the
-north pins and the sample store's port 1 (window reads), whose address and
-clock pins stand at the macro's north end, 683 um from the channel.
+- Placement regions on the units. On C, holding the beamformer in the middle
+  section by a region left 868 tracks over at the mouth of the delay tables'
+  gap, and holding the peak unit in the east as well stopped the tree step
+  (runs/16). On E the pocket puts the window and crossbar between the read
+  ports with no region, and the correlator and peak unit follow the
+  accumulators and the result pins east, so we use none.
+- The major units kept as modules through synthesis, so that regions act on
+  modules. A trial synthesis kept the ingress, peak unit, delay generator,
+  window, crossbar, lanes and multiply-accumulators: 42,191 cells against
+  41,525 flat (+1.6%), the same 11,244 registers, and equivalence with the
+  frozen RTL proved. The floorplan's scan swap then puts every flip-flop at the
+  top level, so regions on modules would first need the swap to keep each
+  flop in its module. With no region in use, synthesis stays flat.
 
 ECO room
 ~~~~~~~~
@@ -462,30 +589,59 @@ Power grid
 The grid has sky130hd rails on met1, met4 straps over the logic and met5
 straps across the whole block, over the macros too. The block's supply pins
 are on met5, where the chip's grid feeds it. A turned macro has the met4 sides
-of its supply ring running west to east, parallel to met5, so each macro gets
-its own met5 straps laid over those two sides and joined to the block grid.
-Signals stay on met1 to met4. The static drop limit is 3% per rail, with 4 mW
-added for each macro.
+of its supply ring running west to east, parallel to met5, so each turned
+macro gets its own met5 straps laid over those two sides and joined to the
+block grid. An unturned accumulator's ring sides run south to north, and the
+block's met5 straps cross them, so a macro grid joins the two at every
+crossing. Signals stay on met1 to met4. The static drop limit is 3% per rail,
+with 4 mW added for each macro.
 
 Sizing
 ------
 
-``LANES`` is eight, one lane per candidate angle. The first synthesis of the
-full RTL at 12.12 ns gave 41,971 cells, of which 11,244 are flip-flops and
-159 clock gates (run 1), against about 34,000 planned. Six or seven lanes would
+``LANES`` is eight, one lane per candidate angle. Six or seven lanes would
 need two read-modify-writes of each accumulator word per point to cover the
 eight angles, which takes 256 of the 264 accumulator slots of a channel and
 leaves the correlator too few, or else fewer candidate angles. Neither is
 acceptable, so ``LANES`` stays at eight and the accumulator word layout above
-holds. The block is about 8% over the planned 39,000 placed cells at that
-count, mostly in the peak unit, whose per-angle state for two segments is
-held in flip-flops.
+holds.
+
+The plan's 39,000 placed cells did not hold at that count. The frozen RTL
+synthesizes to 41,525 cells, of which 11,244 are flip-flops and 159 clock
+gates, mostly in the peak unit, whose per-angle state for two segments is held
+in flip-flops. Placed and routed at 1.59:1 the block has 52,226 cells besides
+macros, fill and taps (run 16, ``make buffer-census``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - from synthesis, after the layout's repair merged or removed 1,330
+     - 40,195
+   * - added by the layout
+     - 12,031
+   * - of which the clock tree
+     - 1,434
+   * - of which timing repair and the logic it rebuilt
+     - 4,887
+   * - of which the scan-enable and test-mode trees
+     - 1,038
+   * - of which hold buffers
+     - 33
+
+We therefore plan the block at about 52,000 placed cells. About 6% over the
+39,000 comes from eight lanes at synthesis, and the rest is what full scan, the
+clock tree and repair add at this clock, which the plan did not count. No
+padding is placed and no function is cut to come nearer. Release 1.0 placed
+52,211 at 1.49:1 (41,241 from synthesis, 10,970 added).
 
 RTL freeze
 ----------
 
 The RTL is frozen at the commit that adds this section. The outline that 45%
-starting utilization gave on it is frozen with it:
+starting utilization gives on it with the core at 1.6:1 is frozen with the
+floorplan of release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -493,15 +649,17 @@ starting utilization gave on it is frozen with it:
    * - Figure
      - Value
    * - die
-     - 2,356.12 x 1,577.60 um, 3,717,015 um2 (1.49:1)
+     - 2,433.40 x 1,528.64 um, 3,719,793 um2 (1.59:1)
    * - core
-     - 2,339.56 x 1,561.28 um, 3,652,708 um2
+     - 2,416.84 x 1,512.32 um, 3,655,035 um2
    * - utilization as placement starts
-     - 44.8% of the core less macros and halos (``make floorplan-check`` on
-       the floorplan of run 10)
+     - 45.0% of the core less macros and halos (``make floorplan-check`` on
+       the floorplan of run 16)
 
-The die area is a goal of the sign-off configuration from here on. Later RTL
-changes need a reason from a report, a review or a failing test.
+The die area is a goal of the sign-off configuration, under the locked
+3,720,000 um2. Release 1.0 had a 1.49:1 die of 2,356.12 x 1,577.60 um on the
+same RTL. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 ECO revision
 ------------

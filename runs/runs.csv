@@ -21,3 +21,18 @@ run,netlist,settings,stage reached,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 14c,frozen RTL,as 14b; clock nets renamed; scan_in buffered; hold judged after extraction,whole sign-off: equiv and rtl failed (102 registers),,,,11,0,,2356.1 x 1577.6,14_signoff.rst
 14,frozen RTL,as 14c; restitch leaves at the scan_out repeater,GDS and whole sign-off: SIGNOFF PASS,+0.265,0.00,+0.026,5,0,644503,2356.1 x 1577.6,14_signoff.rst
 15,frozen RTL with eco/vfe_eco.patch,scripted ECO on run 14's routed database (74 cells added),whole sign-off: SIGNOFF PASS,+0.261,0.00,+0.026,incremental,0,644964,2356.1 x 1577.6,15_eco_signoff.rst
+16a,frozen RTL,arrangement B (accumulators unturned; sample store north-west; delay tables south-east); 1.59:1,global route,,,,156,not routed,,2431.1 x 1528.6,16_floorplan_1_6.rst
+16b,frozen RTL,arrangement C (as B with u_acc0 turned),global route,0.00,0.00,+0.02,8,not routed,,2431.1 x 1528.6,16_floorplan_1_6.rst
+16c,frozen RTL,as 16b; no padding in global placement,global route,0.00,0.00,+0.02,10,not routed,,2431.1 x 1528.6,16_floorplan_1_6.rst
+16d,frozen RTL,as 16c; wider south gaps; same cells at four and eight threads,global route,0.00,0.00,+0.02,11,not routed,,2431.1 x 1528.6,16_floorplan_1_6.rst
+16e,frozen RTL,as 16d; beamformer held in the middle section by a region,global route failed,,,,868,not routed,,2431.1 x 1528.6,16_floorplan_1_6.rst
+16f,frozen RTL,as 16e; peak unit held east too,clock tree failed,,,,,not routed,,2431.1 x 1528.6,16_floorplan_1_6.rst
+16h,frozen RTL,arrangement D (u_acc0 turned between the sample macros),global route,0.00,0.00,+0.04,802,not routed,,2431.1 x 1528.6,16_floorplan_1_6.rst
+16i,frozen RTL,arrangement E (four 512x32 north; u_acc0 unturned over a turned u_acc5),global route,0.00,0.00,+0.05,55,not routed,,2433.4 x 1528.6,16_floorplan_1_6.rst
+16l,frozen RTL,as 16i; wider west strip; u_acc5 port 0 east,global route,0.00,0.00,+0.05,7,not routed,,2433.4 x 1528.6,16_floorplan_1_6.rst
+16n,frozen RTL,as 16l; u_acc5 gaps balanced,global route,0.00,0.00,+0.05,1,not routed,,2433.4 x 1528.6,16_floorplan_1_6.rst
+16o,frozen RTL,as 16n; macro edges past the router's gcell lines,global route,0.00,0.00,+0.06,3,not routed,,2433.4 x 1528.6,16_floorplan_1_6.rst
+16s,frozen RTL,as 16o; north bottom edges 1.6 um below a line,global route,,,,9,not routed,,2433.4 x 1528.6,16_floorplan_1_6.rst
+16w,frozen RTL,as 16s; no track kept back by the router; detailed route,detailed route: met5 grid fault (3121 pieces),,,,0,0 on met1 to met4,,2433.4 x 1528.6,16_floorplan_1_6.rst
+17a,frozen RTL,arrangement E with the flow's settings; designed clock structure; sign-off timing only,GDS and sign-off timing,+0.815,0.00,+0.045,0,0,644452,2433.4 x 1528.6,16_floorplan_1_6.rst
+17b,frozen RTL,as 17a with the tree builder's own tree,GDS and sign-off timing,+0.640,0.00,+0.037,0,0,636337,2433.4 x 1528.6,16_floorplan_1_6.rst
