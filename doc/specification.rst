@@ -580,8 +580,8 @@ ECO room
 The ECO adds fewer than 60 gates and two flops beside ``u_seqctl``. Every
 legalization pads the cells of ``u_seqctl`` by four sites each side
 (``flow/eco_room.tcl``), which keeps about 10 um2 free beside each of its
-cells, 340 um2 in all (34 cells in run 14), room for about 60 small gates. The
-ECO of run 14 placed its 46 cells there and along the wire from ingress.
+cells, 310 um2 in all (31 cells in run 16), room for about 55 small gates. The
+ECO on run 16 placed its 44 cells there and along the wire from ingress.
 
 Power grid
 ----------
