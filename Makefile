@@ -170,12 +170,22 @@ buffer-census: $(CENSUS_ODB)
 # sign-off command. Run one at a time: it takes most of the machine's memory.
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
+	$(MAKE) power-sources-check
 	$(MAKE) scan-flush SCAN_DEF=$(BUILD)/6_final.def
 	$(MAKE) reset-x RESETX_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) layout-figures
 	signoff run signoff/$(DESIGN).toml --out build/signoff_full $(SIGNOFF_ARGS)
 	$(MAKE) timing-record SIGNOFF_OUT=build/signoff_full
 	$(MAKE) eco-signoff
+
+# The IR check feeds the grid at the ends of the met5 straps, which the configuration lists; they
+# must be the final DEF's, or a new floorplan leaves them off the grid.
+.PHONY: power-sources-check
+power-sources-check: $(BUILD)/6_final.def
+	python3 scripts/power_sources.py $< > $(BUILD)/power_sources.txt
+	grep '^sources\.' signoff/$(DESIGN).toml | diff -q - $(BUILD)/power_sources.txt > /dev/null \
+	  || { echo "signoff/$(DESIGN).toml lists other power sources than $<; write them again with scripts/power_sources.py"; exit 1; }
+	@echo "power sources match $<"
 
 # HAND-OFF
 # GDS, abstract LEF, netlist, and Liberty and SPEF at the slow and fast corners, each corner in

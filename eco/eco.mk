@@ -154,6 +154,9 @@ eco-equivalence-bad: $(ECO_BUILD)/6_final.v $(ECO_WRONG)/reference.v
 # command on the ECO revision and its timing record. make signoff runs this after the base.
 .PHONY: eco-signoff
 eco-signoff: eco-layout
+	python3 scripts/power_sources.py $(ECO_BUILD)/6_final.def > $(ECO_BUILD)/power_sources.txt
+	grep '^sources\.' signoff/vfe_eco.toml | diff -q - $(ECO_BUILD)/power_sources.txt > /dev/null \
+	  || { echo "signoff/vfe_eco.toml lists other power sources than $(ECO_BUILD)/6_final.def"; exit 1; }
 	$(MAKE) --no-print-directory eco-equivalence
 	$(MAKE) --no-print-directory eco-grid-check
 	$(MAKE) --no-print-directory eco-scan-flush
