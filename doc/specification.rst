@@ -301,10 +301,10 @@ clock port, the gates, the registers and the macros by query:
   flops' arrivals.
 
 The targets follow from the floorplan. The clock pin stands over the pin gap
-about 690 um above the trunk line, which runs 343 um clear between the bands,
-and the farthest tap is about 1,350 um of met3 and met4 from the foot of the
-entry. At about 0.16 ohm and 0.2 fF a micron that adds about 30 ps of wire
-delay, so the cells set the timing: a ``clkbuf_16`` stage takes 0.25 to
+about 850 um above the trunk line, which runs in the middle of the 343 um
+that are clear between the bands, and the farthest tap is about 1,350 um of
+met3 and met4 from the foot of the entry. At about 0.16 ohm and 0.2 fF a
+micron those two wires add about 40 ps of delay, so the cells set the timing: a ``clkbuf_16`` stage takes 0.25 to
 0.4 ns at the slow corner, root, arm and tap bring the clock to the taps in
 about 1.5 ns, and the gated branches behind them take 1.2 to 2 ns. The
 insertion target is therefore 3.4 ns at the slow corner, under 30% of the
@@ -343,8 +343,10 @@ placement, each routed and timed by the sign-off's timing checks (runs/16):
 
 The builder's own tree misses both targets on this floorplan, because its
 clusters follow the long narrow sections and its top levels come down the pin
-gap to registers up to 1,400 um away. The designed structure meets them and
-leaves 0.18 ns more setup slack, so it stays. ``CLOCK_TREE = builder`` in
+gap to registers up to 1,400 um away. On that placement the designed
+structure met both and left 0.18 ns more setup slack, so it stays. On the
+final layout of run 16, whose macros moved by up to a site for the review's
+fixes, it gives 3.51 ns and 0.402 ns, just over both targets. ``CLOCK_TREE = builder`` in
 ``flow/config.mk`` builds the other one for such a comparison.
 
 The trunk carries no non-default rule: with double spacing its nets detoured
