@@ -119,11 +119,11 @@ on different leaves:
      - Clock
      - Base revision
      - ECO revision
-   * - 0
+   * - 1
      - ``clk``
      - 1,524
      - 1,525 (``u_ingress.abort_held`` added)
-   * - 1, 3 to 6
+   * - 0, 3 to 6
      - ``clk``
      - 1,524 each
      - 1,524 each
@@ -137,7 +137,7 @@ on different leaves:
      - 576
 
 These lengths are those of the final blocks (``make scan-flush`` and ``make
-eco-scan-flush``, run 14). In shift mode both clocks run at 40 ns with
+eco-scan-flush``, runs 16 and 17). In shift mode both clocks run at 40 ns with
 ``scan_en`` and ``test_mode`` at 1. No chain ends on a synchronizer's first
 stage. In functional operation ``scan_out`` shows the last flip-flop of each
 chain.
@@ -163,15 +163,15 @@ The ECO revision is the base RTL with ``eco/vfe_eco.patch`` applied by
    :header-rows: 1
 
    * - Figure
-     - ECO revision (run 14)
+     - ECO revision (run 17)
    * - gates and flip-flops of the patch, by synthesis
      - 11 gates, 2 flip-flops (``make eco-count``)
    * - cells added to the layout
-     - 74: 22 gates, 2 scan flip-flops, 46 buffers, 4 antenna diodes
+     - @ECOCELLS@
    * - cells removed, resized or moved
      - 0
    * - new flip-flops
-     - ``u_ingress.abort_held`` on a leaf of clock tap 0 in chain 0,
+     - ``u_ingress.abort_held`` on a leaf of clock tap 2 in chain 1,
        ``u_seqctl.voided`` on a leaf of clock tap 3 in chain 2
    * - supply wiring
      - the base revision's on met1 to met5 (``make eco-grid-check``)
@@ -182,4 +182,4 @@ The ECO revision is the base RTL with ``eco/vfe_eco.patch`` applied by
 ``make handoff`` writes both revisions' views, the base into
 ``build/vfe/handoff`` and the ECO into ``build/vfe_eco/handoff``: GDS, abstract
 LEF, netlist, Liberty and SPEF at the slow and fast corners, the SDC of each
-mode and the routed database (``vfe.odb``). The ECO's timing is in runs/15.
+mode and the routed database (``vfe.odb``). The ECO's timing is in runs/17.

@@ -407,7 +407,7 @@ Soft placement blockages cover each gap that a turned macro's port faces, so
 that only the flops at the macro pins stand there. Each gap of a band first
 gets the two halos, and the band's remaining width is shared out in the ratios
 of ``flow/plan.tcl``. A gap needs about 0.37 um for each pin that faces it
-(the width in which 150 pins ran out of release 1.0's accumulator gaps), and
+(release 1.0's 55 um accumulator gaps carried 150 pins each), and
 ``make channel-cuts`` lists the connected pins of each macro side:
 
 .. list-table::
@@ -503,8 +503,7 @@ beside it, and an arrangement must give one of them a taller section. We
 compared five arrangements at 1.59:1, each within the area goal at 45%
 starting utilization, and judged each at global route after the tree
 (runs/16). Pin demand counts the connected macro pins that face each gap
-(``make channel-cuts`` lists them by macro side) at 0.37 um of gap a pin, the
-width in which 150 pins ran out of release 1.0's accumulator gaps:
+(``make channel-cuts`` lists them by macro side) at 0.37 um of gap a pin:
 
 .. list-table::
    :header-rows: 1
