@@ -167,7 +167,9 @@ The ECO revision is the base RTL with ``eco/vfe_eco.patch`` applied by
    * - gates and flip-flops of the patch, by synthesis
      - 11 gates, 2 flip-flops (``make eco-count``)
    * - cells added to the layout
-     - @ECOCELLS@
+     - 44 by the script: the patch's 21 gates and 2 scan flip-flops, 15 slew
+       buffers, 5 antenna load cells and an antenna diode (43 by the
+       sign-off's count)
    * - cells removed, resized or moved
      - 0
    * - new flip-flops

@@ -29,7 +29,32 @@ recorded in `runs/signoff.csv`, and the project's own scripts on the same
 builds. The SRAMs have typical-corner Liberty views only, so every figure
 marked (est.) rests on them and is an estimate.
 
-@TABLE@
+| Target | Specification | Base revision (run 16) | ECO revision (run 17) | Source |
+|---|---|---|---|---|
+| Emission time, sustained workload | at most 8,700 cycles | 8,192 cycles | 8,192 cycles | sign-off `bench`, `test=workload` |
+| Main clock at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | 12.12 ns | setup slack +0.858 ns | setup slack +0.858 ns | sign-off `slack`, extracted |
+| Hold at ff, 50 ps uncertainty | no negative slack | +0.040 ns, both modes | +0.039 ns, both modes | sign-off `slack` |
+| SRAM paths (est.) | no negative slack | setup +3.042 ns at ss (SRAM to flop), hold +0.094 ns at ff (flop to SRAM) | setup +3.052 ns at ss (SRAM to flop), hold +0.094 ns at ff (flop to SRAM) | `make timing-record` |
+| Ring clock | 40 ns, asynchronous | met in both modes; crossings listed | same | sign-off `slack`, `crossings` |
+| Shift mode | 40 ns on both clocks | setup +2.565 ns at ss | setup +2.548 ns at ss | sign-off `slack` |
+| Outline | about 1.6:1, long side west to east | 2,433.40 x 1,528.64 um, 1.59:1 | same, frozen | sign-off `placement`, `frozen` |
+| Die area | at most 3,720,000 um2 | 3,719,793 um2 | same | sign-off `goals` |
+| Starting utilization | 45% | 45.0% | 45.0% | `make floorplan-check` |
+| Channel | worst cut 10% under its track bound | 1,026 nets against 1,045 in the east section (426 um) | 1,026 | `make channel-cuts`, runs/16 |
+| Global route | no overflow | no overflow | incremental route of 44 cells | flow log, runs/16 |
+| Routing | met1 to met4; met5 for power | no router violation, DRC and LVS clean, 3.32 m of signal wire | no router violation, DRC and LVS clean, 3.33 m; 619 nets routed again | sign-off `routing`, `drc`, `lvs` |
+| Clock | designed structure, built tree; 3.4 ns insertion and 0.4 ns skew at ss | latency 3.51 ns, skew 0.402 ns (open), port registers within 0.140 ns of the mean; `clk` insertion 3.07 to 3.76 ns and SRAM clock pins within 0.246 ns of their pin flops (est.) | frozen; two sinks added | sign-off `clocks`, `make layout-figures` |
+| Static IR drop | at most 3% per rail, 4 mW a macro | 0.86% (15.5 mV) | 0.86% (15.5 mV) | sign-off `ir` |
+| Power, sustained workload | reported | 112.2 mW, of which macros 77.4 mW (est.) and clock 11.2 mW | 112.2 mW | sign-off `power` |
+| Cells | about 39,000 placed; about 52,000 in the specification's Sizing | 52,226 placed (40,195 from synthesis, 12,031 added, 33 of them hold buffers) | 52,270 placed | sign-off `placement`, `make buffer-census` |
+| ECO size | under 60 gates and two flip-flops; at most 200 cells added or moved | | 11 gates and 2 flip-flops by synthesis; 43 cells added and none moved by the sign-off's count (44 by the script's, with its antenna diode) | `make eco-count`, sign-off `frozen`, `goals` |
+| ECO equivalence | ECO netlist equals the patched RTL | | proved | `make eco-equivalence`, sign-off `equiv`, `rtl` |
+| Frozen design | macros, pins, outline, power grid, clock tree | | unchanged; supply wiring on met1 to met5 unchanged | sign-off `frozen`, `make eco-grid-check` |
+| Scan | full scan, eight chains | 7 x 1,524 on `clk`, 1 x 576 on `ring_clk`; flush passes | chains 1 and 2 at 1,525; flush passes | `make scan-flush`, `make eco-scan-flush` |
+| Reset | no control output unknown after reset | passes on the RTL and the final netlist | passes on the final netlist | `make reset-x` |
+| Coverage | 90% lines and branches | 99.7% lines, 98.3% branches | 99.9% lines, 98.5% branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off `mutants` |
+| Equivalence | netlists equal the RTL | proved | proved | `make equivalence`, sign-off `equiv`, `rtl` |
 
 ## Layout of the repository
 
@@ -88,7 +113,7 @@ check and both simulation checks, each with its failing case.
   comparison's placement (3.40 and 0.366 ns, against the builder's own tree
   at 4.08 and 0.755 ns), and on the final base gives 3.51 and 0.402 ns, just
   over both.
-- Placed cells are @CELLS@ against about 39,000 in the requirements. The
+- Placed cells are 52,226 against about 39,000 in the requirements. The
   specification's Sizing section corrects the plan to about 52,000 at eight
   lanes, without padding or cutting function.
 - The specification says ingress waits for a free buffer at most 8 cycles a
