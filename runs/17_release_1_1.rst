@@ -24,8 +24,8 @@ Results
      - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 30 passed, ``frozen`` among them
    * - verdict with ``--release``
-     - @REL_BASE@
-     - @REL_ECO@
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
    * - func setup at ss, hold at ff (ns)
      - +0.858, +0.040
      - +0.858, +0.039
@@ -77,7 +77,16 @@ The ECO run's verdict::
   N/A   record       15 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS vfe_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-@RELEASE_EXCERPT@
+The release runs' verdicts::
+
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS vfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS vfe_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 
 The project's own checks passed on both: the power-source check, the scan
 flush of all eight chains (the ECO's chains 1 and 2 at 1,525 flops), the

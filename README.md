@@ -15,8 +15,8 @@ sequence.
 **Release 1.1.** Both revisions stand at a 1.59:1 outline, 2,433.40 x
 1,528.64 um, on a floorplan chosen from a comparison of five arrangements
 (the specification's Floorplan and Channel arithmetic, runs/16). One
-`make signoff` on a clean checkout of commit @BUILDCOMMIT@ rebuilt both and gave
-SIGNOFF PASS on each (runs/17): @RELEASELINE@ The previous release, 1.0, is
+`make signoff` on a clean checkout of commit 3c3ce40 rebuilt both and gave
+SIGNOFF PASS on each (runs/17): base 29 checks passed, ECO 30 with its frozen check. With the release bars (`signoff run --release`) each gives SIGNOFF PASS, its record check included (base 30 passed, ECO 31). Release 1.1 is the commit that records these figures; both layouts were built from the files of commit 3c3ce40, which later commits leave unchanged. The previous release, 1.0, is
 commit 202e967, with a 1.49:1 outline of 2,356.12 x 1,577.60 um.
 
 **RTL freeze.** The base RTL is frozen from commit c2c5f5f on. The ECO
@@ -127,4 +127,3 @@ check and both simulation checks, each with its failing case.
 - The ECO bench does not check cycle equality with the base revision, the
   clear in the cycle of a void, or that a void never holds the beamformer
   while results flow (only a hang with the results stalled would show).
-@RELEASEOPEN@
