@@ -308,10 +308,11 @@ ci:
 	$(MAKE) scan-flush scan-flush-bad
 
 # PICTURE
-# The README's picture, drawn from the routed DEF.
+# The README's picture of the routed base. doc/layout.png is made by this rule and committed,
+# so it is redrawn here rather than edited.
 .PHONY: picture
 picture: $(BUILD)/6_final.def $(SRAM_LEFS)
-	$(PYTHON_EXE) scripts/layout_picture.py --routing $(BUILD)/6_final.def doc/layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/6_final.def doc/layout.png $(SRAM_LEFS)
 
 # ECO REVISION
 include eco/eco.mk
