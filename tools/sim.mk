@@ -56,3 +56,10 @@ reset-x-bad:
 	@grep -Eq '^rtl +res_valid +unknown in [1-9]' build/resetx/reset_bad.txt \
 	  || { echo "reset check failed the removed reset for another reason"; exit 1; }
 	@echo "reset check refused the RTL without the res_valid reset, as expected"
+
+# ECO CYCLE EQUALITY
+# The bench and the port trace are both tops, so the trace reads the bench's nets by name.
+simulate_traced = $(subst --top {top},--top {top} --top {trace},$(simulate))
+CYCLE_EQUAL = python3 scripts/cycle_equal.py --clock-gates tb/clock_gate_cells.sv \
+  $(foreach sram,$(SIM_SRAMS),--sram-model $(SIM_PDK)/sky130_sram_macros/verilog/$(sram).v) \
+  --simulate '$(simulate_traced)'
