@@ -298,6 +298,7 @@ ci:
 	python3 tests/test_model.py
 	python3 -m model.delay_table
 	$(MAKE) bench
+	$(MAKE) eco-cycle-equal eco-cycle-equal-bad
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equivalence

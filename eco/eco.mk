@@ -63,6 +63,33 @@ eco-count-bad: $(ECO_RTL_FILES) eco-base-synth
 	  || { echo "eco count failed the third flip-flop for another reason"; exit 1; }
 	@echo "eco count refused the third flip-flop, as expected"
 
+# CYCLE EQUALITY
+# Every base run of the bench on both revisions, with every output port compared in every cycle.
+# A run whose stimulus sets the abort flag is left out. The two revisions of a run simulate side
+# by side, on one thread each.
+.PHONY: eco-cycle-equal eco-cycle-equal-bad
+eco-cycle-equal: SIM_THREADS = 1
+eco-cycle-equal: $(ECO_RTL_FILES)
+	$(CYCLE_EQUAL) --build $(ECO_BUILD)/cycle_equal
+
+# The check must refuse an ECO RTL whose chan_ready drops near the end of every emission. The
+# workload run alone shows it, and its bench passes on that RTL.
+ECO_CYCLE_BAD := $(ECO_BUILD)/cycle_bad
+eco-cycle-equal-bad: SIM_THREADS = 1
+eco-cycle-equal-bad: $(ECO_RTL_FILES)
+	rm -rf $(ECO_CYCLE_BAD)
+	mkdir -p $(ECO_CYCLE_BAD)
+	cp -r $(ECO_BUILD)/rtl $(ECO_CYCLE_BAD)/rtl
+	$(call apply_patch,$(ECO_CYCLE_BAD),tests/faults/eco_ready_count_top.patch)
+	@if $(CYCLE_EQUAL) --build $(ECO_CYCLE_BAD) --eco-rtl $(ECO_CYCLE_BAD)/rtl --run '+test=workload' \
+	  > $(ECO_CYCLE_BAD)/equal.txt 2>&1; then \
+	  cat $(ECO_CYCLE_BAD)/equal.txt; echo "cycle equality passed an ECO RTL with a changed chan_ready"; exit 1; fi
+	@cat $(ECO_CYCLE_BAD)/equal.txt
+	@grep -Eq '^ +first clk difference at .*: chan_ready base 1, eco 0$$' $(ECO_CYCLE_BAD)/equal.txt \
+	  && ! grep -q 'did not end with BENCH PASS' $(ECO_CYCLE_BAD)/equal.txt \
+	  || { echo "cycle equality failed the changed chan_ready for another reason"; exit 1; }
+	@echo "cycle equality refused the ECO RTL with the changed chan_ready, as expected"
+
 # LAYOUT ECO
 # The ECO is laid into the base revision's routed database by a script, not by a new place and
 # route. ECO_BASE is the base build that it starts from. The base rules, run again for the ECO's
@@ -161,6 +188,7 @@ eco-signoff: eco-layout
 	$(MAKE) --no-print-directory eco-grid-check
 	$(MAKE) --no-print-directory eco-scan-flush
 	$(MAKE) --no-print-directory reset-x RESETX_NETLIST=$(ECO_BUILD)/6_final.v
+	$(MAKE) --no-print-directory eco-cycle-equal
 	signoff run signoff/vfe_eco.toml --out build/signoff_eco $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory timing-record SIGNOFF_OUT=build/signoff_eco RECORD_OUT=$(ECO_BUILD)/reports/timing_record
 
