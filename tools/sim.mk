@@ -56,3 +56,26 @@ reset-x-bad:
 	@grep -Eq '^rtl +res_valid +unknown in [1-9]' build/resetx/reset_bad.txt \
 	  || { echo "reset check failed the removed reset for another reason"; exit 1; }
 	@echo "reset check refused the RTL without the res_valid reset, as expected"
+
+# CLOCK GATE CHECK
+# The bench's runs on the RTL with tb/clock_gate_checks.sv bound in, two threads a run.
+CLOCK_GATE_CHECK = python3 scripts/clock_gate_check.py --build build/clock_gates $(SIM_MODELS) --simulate '$(simulate)'
+
+.PHONY: clock-gate-check clock-gate-check-bad
+clock-gate-check clock-gate-check-bad: SIM_THREADS = 2
+
+clock-gate-check:
+	$(CLOCK_GATE_CHECK)
+
+# With angle 5's upper-neighbour gate opened at every lag after a new best, that gate alone must
+# fail, in the workload run.
+clock-gate-check-bad:
+	@mkdir -p build/clock_gates_bad
+	@if $(CLOCK_GATE_CHECK) --build build/clock_gates_bad --patch tests/faults/peak_upper_gate_open.patch \
+	  --run '+test=workload' > build/clock_gates_bad.txt 2>&1; then \
+	  cat build/clock_gates_bad.txt; echo "clock gate check passed an upper gate that opens too often"; exit 1; fi
+	@cat build/clock_gates_bad.txt
+	@grep -q '^  clock gate upper\[5\]: open 1' build/clock_gates_bad.txt \
+	  && [ "$$(grep -c '^  clock gate ' build/clock_gates_bad.txt)" = 1 ] \
+	  || { echo "clock gate check failed the open upper gate for another reason"; exit 1; }
+	@echo "clock gate check refused the upper gate of angle 5, as expected"
