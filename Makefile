@@ -174,6 +174,7 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) scan-flush SCAN_DEF=$(BUILD)/6_final.def
 	$(MAKE) reset-x RESETX_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) layout-figures
+	$(MAKE) clock-gate-check
 	signoff run signoff/$(DESIGN).toml --out build/signoff_full $(SIGNOFF_ARGS)
 	$(MAKE) timing-record SIGNOFF_OUT=build/signoff_full
 	$(MAKE) eco-signoff
@@ -298,6 +299,7 @@ ci:
 	python3 tests/test_model.py
 	python3 -m model.delay_table
 	$(MAKE) bench
+	$(MAKE) clock-gate-check clock-gate-check-bad
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equivalence
