@@ -179,6 +179,71 @@ The refined lag is ``l = 256 L* + o``, and the velocity is
 0. The angle is then 0 by the tie rule, and the velocity is angle 0's integer
 lag, scaled.
 
+Peak unit registers
+~~~~~~~~~~~~~~~~~~~
+
+The peak unit follows the correlator's lags in order, from -8 to +8 for every
+segment, and takes each lag's sums in its lag update, the one cycle in which
+``C(L)``, ``En(L)`` and ``Em(L)`` are all valid. A lag replaces an angle's best
+when it is the first lag of the segment, when its ``C(L)`` is larger than the
+best, or when it is equal and nearer to 0. This gives ``L*`` by the rule above.
+The finished scan is handed off to a bank, where the score and refinement run
+while the next segment is scanned.
+
+Every register bank of the unit sits behind a clock gate and loads only in the
+cycles below, which are also the cycles in which it must load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Registers
+     - Gate
+     - Load cycles
+   * - ``C`` of the latest lag, each angle
+     - ``u_gate_previous``
+     - every lag update
+   * - best ``C``, ``En``, ``Em`` and ``L*``, and ``C(L*-1)`` from the
+       register above, each angle
+     - ``g_scan[a].u_gate_best``
+     - a lag update whose lag replaces the best
+   * - ``C(L*+1)``, each angle
+     - ``g_scan[a].u_gate_upper``
+     - the lag update after one that replaced the best, unless this lag
+       replaces it too
+   * - bank: the values above for all eight angles
+     - ``g_bank[a].u_gate_bank``
+     - the hand-off, the first cycle after the lag update of +8 in which the
+       bank is free (from the cycle after its result word enters the FIFO)
+   * - work registers
+     - ``u_gate_work``
+     - for each angle, once with its values from the bank, once in each
+       normalization step and, unless ``S`` is 0 by the zero rule, once with
+       the mantissa square; for each segment, twice more for the refinement
+       (the three correlations, then ``|u|`` and ``h``)
+   * - multiplier operands
+     - ``u_gate_operand``
+     - twice for each angle that is not 0 by the zero rule (square and energy
+       product), once as refinement starts (``256 L*``) and once more with
+       the refined lag when the lag is refined
+   * - divider datapath
+     - ``u_divider.u_gate_datapath``
+     - the start of a division and each of its steps
+   * - result FIFO output register
+     - ``u_fifo.u_gate_head``
+     - a cycle in which it is empty or its word is taken, and a word waits in
+       the store or is pushed
+   * - result FIFO store entries
+     - ``u_fifo.g_entry[e].u_gate_entry``
+     - a push that cannot go to the output register, into the seven entries
+       in turn
+
+The zero rule is the first rule for ``S`` above. A normalization step shifts
+each of ``C``, ``En`` and ``Em`` left by 8 bits while its top 8 of 36 bits are
+0, and by 1 bit while only its top bit is 0. The steps go on until all three
+top bits are set, and the step that finds them set is counted. An angle that is
+0 by the zero rule takes one step.
+
 Memories
 --------
 
@@ -661,6 +726,93 @@ The die area is a goal of the sign-off configuration, under the locked
 3,720,000 um2. Release 1.0 had a 1.49:1 die of 2,356.12 x 1,577.60 um on the
 same RTL. Later RTL changes need a reason from a report, a review or a failing
 test.
+
+Verification notes
+------------------
+
+Clock gating
+~~~~~~~~~~~~
+
+``make clock-gate-check`` runs the bench's ten runs on the RTL with checkers
+bound to the peak unit, its divider and result FIFO, and the configuration
+(``tb/clock_gate_checks.sv``). Each checker works out the load cycles from the
+unit's ports and its own copy of the scan and hand-off, not from the gate
+enables, and asserts in every cycle out of reset:
+
+- a gate is open exactly in the load cycles of Peak unit registers, or of a
+  write to ``WEIGHT[c]`` in the interface note, so that a gate stuck off fails
+  as well as one that opens too often;
+- the work and operand gates are open only while a segment is in the bank, and
+  their edges in each segment equal the count in the table, with ``integer_lag``
+  of the pushed word telling whether the lag was refined.
+
+The check fails on any failed assertion, on a run that is missing or does not
+end with BENCH PASS, and on a group with no gated edge over the ten runs. The
+planted fault ``peak_upper_gate_open`` opens the upper gate of angle 5 also at a
+lag that replaces the best, which changes no port, and must fail it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 48
+
+   * - Gate instances
+     - Count
+     - Load cycles checked
+   * - ``u_peak.u_gate_previous``, ``u_peak.g_scan[*].u_gate_best``,
+       ``u_peak.g_scan[*].u_gate_upper``, ``u_peak.g_bank[*].u_gate_bank``
+     - 25
+     - yes, every cycle
+   * - ``u_peak.u_gate_work``, ``u_peak.u_gate_operand``
+     - 2
+     - yes, by segment count and bank window
+   * - ``u_peak.u_divider.u_gate_datapath``, ``u_peak.u_fifo.u_gate_head``,
+       ``u_peak.u_fifo.g_entry[*].u_gate_entry``
+     - 9
+     - yes, every cycle (only the backpressure runs fill the store)
+   * - ``u_config.g_weight[*].u_gate``
+     - 32
+     - yes, every cycle out of reset
+   * - ``u_ring.g_entry[*].u_gate`` (``ring_clk``)
+     - 8
+     - no, no stated load cycle
+   * - ``u_ingress``: ``u_head_gate``, ``u_skid_gate``, ``u_stage0_gate`` to
+       ``u_stage2_gate``
+     - 5
+     - no, no stated load cycle
+   * - ``u_beamformer``: ``u_gate_delay1`` to ``u_gate_delay3``,
+       ``u_gate_cross``, ``u_window.g_slot[*].u_gate_slot``, the lanes'
+       ``u_gate_tap``, ``u_gate_difference`` and ``u_gate_value``, the delay
+       generator's ``g_seed_pair[*].u_gate_seed``, ``u_gate_accumulator``,
+       ``u_gate_curve`` and ``u_gate_g1`` to ``u_gate_g3``
+     - 45
+     - no, no stated load cycle
+   * - ``u_correlator``: ``u_gate_line_word``, ``u_gate_operand_newest``,
+       ``u_gate_operand_previous``, and each MAC's ``u_gate_correlation``,
+       ``u_gate_energy_newest`` and ``u_gate_energy_previous``
+     - 27
+     - no, no stated load cycle
+   * - ``u_acc_port.g_macro[*].u_gate_data``
+     - 6
+     - no, no stated load cycle
+
+A gate that is not checked and stays closed loses data, which the bench's
+comparison of results and register reads with the model can see. One that opens
+too often changes only the power, and nothing sees it.
+
+Three kinds of load in the table are not needed. The table states them as the
+design has them, so the check keeps them:
+
+- The operands load ``256 L*`` as refinement starts even when the lag is then
+  refined, and are loaded again with the refined lag before the product is
+  used.
+- The last normalization step of an angle, and the single step of an angle
+  that is 0 by the zero rule, clock the work registers without changing a
+  value that is used.
+- ``u_gate_previous`` opens at lag +8, whose ``C`` only becomes ``C(L*-1)`` of
+  a best at -8, which is never refined.
+
+No run has a lag whose ``C`` equals the best's at the same distance from 0, so
+the case in which the negative lag keeps the best is not reached.
 
 ECO revision
 ------------
