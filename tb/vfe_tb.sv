@@ -30,6 +30,9 @@ module vfe_tb;
   localparam logic [7:0] OP_MAIN_RESET = 8'h32;         // clk cycles held
   localparam logic [7:0] OP_WAIT_MAIN_RESET = 8'h33;
   localparam logic [7:0] OP_FIGURE = 8'h40;
+  localparam logic [7:0] OP_VOID_CLEAR = 8'h50;         // clk cycles from the ring edge to the beat, emission file, phase
+  localparam logic [7:0] OP_VOID_CLEAR_END = 8'h51;
+  localparam logic [7:0] OP_SAME_TIMING = 8'h52;        // emission, emission to compare it with
   localparam logic [7:0] OP_RESULTS = 8'h70;            // results expected in the run
   localparam logic [7:0] OP_END = 8'h7F;
 
@@ -674,6 +677,183 @@ module vfe_tb;
     return ring_items.size() == 0 && !ring_busy && ring_edge >= last_word_edge + RING_LATENCY + 2;
   endfunction
 
+  // ECO REVISION CHECKS
+  // The steps come from the committed eco cases, which tests/make_cases.py writes.
+
+  // First and last beat of every emission, and its cycles with chan_ready low
+  longint eco_edge = 0;
+  realtime eco_clk_time = 0.0;
+  longint emission_first [$];
+  longint emission_last [$];
+  int low_start [$];
+  int low_offset [$];
+
+  always @(posedge clk) begin
+    eco_edge++;
+    eco_clk_time = $realtime;
+    if (chan_valid && chan_ready === 1'b1) begin
+      if (chan_user[0]) begin
+        emission_first.push_back(eco_edge);
+        emission_last.push_back(eco_edge);
+        low_start.push_back(low_offset.size());
+      end else if (emission_first.size() != 0) begin
+        emission_last[$] = eco_edge;
+      end
+    end
+    if (chan_ready !== 1'b1 && emission_first.size() != 0)
+      low_offset.push_back(int'(eco_edge - emission_first[$]));
+  end
+
+  // Emissions are numbered from 1 in the order of their first beats.
+  task automatic same_timing(input int number, input int reference);
+    int index [2];
+    longint cycles [2];
+    int low [2];
+    int low_end [2];
+    int low_cycles [2];
+    index[0] = number - 1;
+    index[1] = reference - 1;
+    for (int i = 0; i < 2; i++) begin
+      if (index[i] < 0 || index[i] >= emission_first.size()
+          || (index[i] + 1 == emission_first.size() && !source_idle())) begin
+        fail($sformatf("emission %0d has not been sent in full for the timing comparison", index[i] + 1));
+        return;
+      end
+      cycles[i] = emission_last[index[i]] - emission_first[index[i]] + 1;
+      low[i] = low_start[index[i]];
+      low_end[i] = index[i] + 1 < emission_first.size() ? low_start[index[i] + 1] : low_offset.size();
+      while (low_end[i] > low[i] && low_offset[low_end[i] - 1] >= cycles[i]) low_end[i]--;
+      low_cycles[i] = low_end[i] - low[i];
+    end
+
+    if (cycles[0] != cycles[1])
+      fail($sformatf("emission %0d took %0d cycles, emission %0d %0d", number, cycles[0], reference, cycles[1]));
+    while (low[0] < low_end[0] || low[1] < low_end[1]) begin
+      if (low[0] == low_end[0] || (low[1] < low_end[1] && low_offset[low[1]] < low_offset[low[0]])) begin
+        fail($sformatf("chan_ready is low in cycle %0d of emission %0d, but not of emission %0d", low_offset[low[1]],
+                       reference, number));
+        break;
+      end
+      if (low[1] == low_end[1] || low_offset[low[0]] < low_offset[low[1]]) begin
+        fail($sformatf("chan_ready is low in cycle %0d of emission %0d, but not of emission %0d", low_offset[low[0]],
+                       number, reference));
+        break;
+      end
+      low[0]++;
+      low[1]++;
+    end
+    $display("emission %0d: %0d cycles with chan_ready low in %0d; emission %0d: %0d cycles with chan_ready low in %0d",
+             number, cycles[0], low_cycles[0], reference, cycles[1], low_cycles[1]);
+  endtask
+
+  // CLEAR SWEEP
+  // Every step starts at a ring edge of a fixed phase to clk, so the clear always crosses in the
+  // same number of clk cycles, and moving the voiding beat by one cycle moves the clear by one
+  // cycle against the void's count. The count comes only in every other clk cycle, as the
+  // sequence end follows the lanes' alternating slots, so a second phase is taken from the
+  // neighbours of the first (the clocks meet on a 40 ps grid and repeat every 12.12 us) whose
+  // edges fall in cycles of the other parity.
+  realtime sweep_phase [2] = '{-1.0, -1.0};
+  bit sweep_parity [2];
+  int sweep_steps = 0;
+  int sweep_before [2] = '{0, 0};  // steps whose clear came before the count
+  int sweep_after [2] = '{0, 0};   // steps whose clear came in the cycle of the count or later
+
+  function automatic bit sweep_edge(input int phase_class, input realtime phase);
+    bit parity;
+    parity = eco_edge[0];
+    if (sweep_phase[phase_class] >= 0.0)
+      return phase > sweep_phase[phase_class] - 0.002 && phase < sweep_phase[phase_class] + 0.002;
+    if (phase_class == 0 && phase > 0.2 * clk_period && phase < 0.4 * clk_period) begin
+      sweep_phase[0] = phase;
+      sweep_parity[0] = parity;
+      return 1'b1;
+    end
+    if (phase_class == 1 && sweep_phase[0] >= 0.0 && parity != sweep_parity[0] && phase > sweep_phase[0] - 0.1
+        && phase < sweep_phase[0] + 0.1) begin
+      sweep_phase[1] = phase;
+      sweep_parity[1] = parity;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic void_clear(input int beat_delay, input int file, input int phase_class);
+    send_t beat;
+    longint start;
+    longint reference;
+    longint target;
+    logic [7:0] control_number;
+    logic [15:0] control;
+    logic [15:0] sequences;
+    string step;
+
+    sweep_steps++;
+    step = $sformatf("clear sweep step %0d (phase %0d, beat %0d cycles after the ring edge)", sweep_steps,
+                     phase_class, beat_delay);
+    start = eco_edge;
+    while (!ring_quiet() || !source_idle()) @(posedge ring_clk);
+    do begin
+      @(posedge ring_clk);
+      if (eco_edge - start > 20000) begin
+        fail($sformatf("%s: no ring edge came at the sweep's phase", step));
+        finish_run();
+      end
+    end while (!sweep_edge(phase_class, $realtime - eco_clk_time));
+    if (eco_edge[0] != sweep_parity[phase_class])
+      fail($sformatf("%s: the ring edge is in a clk cycle of the other parity", step));
+
+    // Clear
+    reference = eco_edge;
+    target = reference + longint'(beat_delay);
+    push_item(ITEM_WRITE, 16'h0000, 16'h0003, '0, ERROR_NEVER, CHECK_NONE, 1'b0, 1'b1, 0, 0);
+
+    // One beat with both marks at count 0, an empty sequence that the held flag voids
+    while (eco_edge < target - 1) begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+    end
+    beat.file = 16'(file);
+    beat.first = '0;
+    beat.last = '0;
+    beat.mark_first = 1'b1;
+    beat.mark_last = 1'b1;
+    beat.abort = 1'b0;
+    sends.push_back(beat);
+    do @(posedge ring_clk); while (!ring_quiet() || eco_edge < target + 100);
+    if (emission_first.size() == 0 || emission_first[$] != target)
+      fail($sformatf("%s: the beat was not taken at clk edge %0d", step, target));
+
+    // Read back
+    control_number = packet_count[7:0];
+    push_item(ITEM_READ, 16'h0000, '0, '0, ERROR_NEVER, CHECK_NONE, 1'b0, 1'b0, 0, 0);
+    push_item(ITEM_READ, 16'h0013, '0, '0, ERROR_NEVER, CHECK_NONE, 1'b0, 1'b0, 0, 0);
+    do @(posedge ring_clk); while (!ring_quiet());
+    control = packet_returned[control_number];
+    sequences = packet_returned[control_number + 8'd1];
+    if (verbose) $display("%s: CONTROL %h, SEQUENCES %0d", step, control, sequences);
+
+    if (control === 16'h0005 && sequences === 16'd1) begin
+      if (sweep_after[phase_class] != 0)
+        fail($sformatf("%s: the clear came before the count, though it came after it in an earlier step", step));
+      sweep_before[phase_class]++;
+    end else if (control === 16'h0001 && sequences === 16'd0) begin
+      sweep_after[phase_class]++;
+    end else begin
+      fail($sformatf("%s: CONTROL %h and SEQUENCES %0d, expected the void in both (0005, 1) or in neither (0001, 0)",
+                     step, control, sequences));
+    end
+  endtask
+
+  task automatic void_clear_end();
+    for (int i = 0; i < 2; i++) begin
+      $display("clear sweep, phase %0d: the void counted after %0d clears and cleared by %0d", i, sweep_before[i],
+               sweep_after[i]);
+      if (sweep_before[i] == 0 || sweep_after[i] == 0)
+        fail($sformatf("the clear sweep at phase %0d did not reach both sides of the void's count", i));
+    end
+  endtask
+
   // SEQUENCER
   logic [127:0] script [SCRIPT_DEPTH];
   logic [31:0] table_seeds [1024];
@@ -884,6 +1064,9 @@ module vfe_tb;
           while (!rst_n || edges_since_release < 6) @(negedge clk);
         end
         OP_FIGURE: report_figure = 1'b1;
+        OP_VOID_CLEAR: void_clear(int'(a), int'(b), int'(c));
+        OP_VOID_CLEAR_END: void_clear_end();
+        OP_SAME_TIMING: same_timing(int'(a), int'(b));
         OP_END: begin
           if (int'(a) != results_expected) fail("the script's result counts disagree");
           while (!ring_quiet()) @(posedge ring_clk);

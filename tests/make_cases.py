@@ -34,6 +34,7 @@ SEND, WAIT_BEATS, WAIT_SOURCE, SET_IDLE, HOLD = 0x10, 0x11, 0x12, 0x13, 0x14
 WAIT_RESULTS, SET_READY, STALL = 0x20, 0x21, 0x22
 WAIT_CLK, WAIT_RING, MAIN_RESET, WAIT_MAIN_RESET = 0x30, 0x31, 0x32, 0x33
 FIGURE, RESULT_COUNT, END = 0x40, 0x70, 0x7F
+VOID_CLEAR, VOID_CLEAR_END, SAME_TIMING = 0x50, 0x51, 0x52
 
 ERROR_NEVER, ERROR_ALWAYS, ERROR_EITHER = 0, 1, 2
 CHECK_EXACT, CHECK_EITHER_VALUE, CHECK_NONE = 0, 1, 2
@@ -174,6 +175,9 @@ def direct_table():
     return seeds
 
 
+DIRECT_TABLE = ("direct table: angle a of point p at sample 16p + 2a", direct_table())
+
+
 def hann_weights(floor):
     return [round(0x8000 * (floor + (1 - floor) * math.sin(math.pi * (channel + 0.5) / CHANNELS) ** 2))
             for channel in range(CHANNELS)]
@@ -265,6 +269,14 @@ class Run:
                                abort and beat == last, beat == last))
         self.queued += last - first + 1
         self.op(SEND, emission, first, last, int(mark_first) | int(mark_last) << 1 | int(abort) << 2)
+
+    def void_clear(self, emission, beat_delay, phase):
+        """A clear, and one beat with both marks sent beat_delay clk cycles after the ring edge that starts it."""
+        word = self.library.emissions[emission][1][0]
+        self.queue.append((word, True, True, False, True))
+        self.queued += 1
+        self.feed(self.queued)
+        self.op(VOID_CLEAR, beat_delay, emission, phase)
 
     def feed(self, count):
         while self.fed < count:
@@ -905,7 +917,11 @@ def edges(library):
 
 def voids(library, made, table):
     run = Run("eco/voids", library, "eco")
-    run.load(table, hann_weights(0.15), [(SEQ_LEN, 2), (CORR_SHIFT, 4), (VEL_SCALE, 0x0180)])
+
+    # The direct table at its step keeps the beamformer behind ingress, so that a void's end that
+    # held the beamformer by even a cycle would move chan_ready.
+    run.load(DIRECT_TABLE, hann_weights(0.15),
+             [(DELAY_STEP, DIRECT_STEP), (SEQ_LEN, 2), (CORR_SHIFT, 4), (VEL_SCALE, 0x0180)])
     run.op(SET_READY, 100)
     flow = made["flow"]
     toward = made["toward"]
@@ -921,6 +937,11 @@ def voids(library, made, table):
     run.send(flow[2])
     run.send(flow[3])
     run.wait_beats(8 * BEATS)
+
+    # Emission 3 follows the end of sequence 0, the first after reset. Emissions 5 and 7 follow
+    # the voided ends of sequences 1 and 2 and must take the same cycles.
+    run.op(SAME_TIMING, 5, 3)
+    run.op(SAME_TIMING, 7, 3)
     run.wait_results(4)
     assert run.model.status()["SEQUENCES"] == 4 and len(run.model.results) == 4
     run.read(CONTROL)
@@ -934,6 +955,7 @@ def voids(library, made, table):
 
     # Sequence 4 is voided by its middle emission. Sequence 5 is one emission with the flag on
     # beat 4,999, which is ignored, and on beat 8,191 without chan_last, which voids it.
+    run.write(DELAY_STEP, 0x4A00)
     run.write(SEQ_LEN, 3)
     run.op(RING_SYNC)
     start = run.queued
@@ -964,12 +986,23 @@ def voids(library, made, table):
     run.write(CONTROL, 3)
     run.op(RING_SYNC)
 
-    # Sequence 8 is voided. Sequence 9 is cut at count 100 with the flag low, so it beamforms
-    # no channel and is voided too. Sequence 10 overwrites set 1 and pairs with sequence 7.
+    # Sequence 8 is voided.
     run.send(flow[1], abort=True)
     run.wait_source()
     run.op(WAIT_CLK, 1000)
     run.read(CONTROL)
+
+    # Sequences 9 to 18 are single beats at count 0, each voided by the held flag, with a clear
+    # whose arrival moves from before their count to after it. The void's count comes only in
+    # every other cycle, so the sweep runs at two phases of the ring clock, whose clears land in
+    # cycles of opposite parity.
+    for delay in range(9, 4, -1):
+        for phase in range(2):
+            run.void_clear(flow[1], delay, phase)
+    run.op(VOID_CLEAR_END)
+
+    # Sequence 19 is cut at count 100 with the flag low, so it beamforms no channel and is
+    # voided too. Sequence 20 overwrites set 1 and pairs with sequence 7.
     run.write(CONTROL, 3)
     run.op(RING_SYNC)
     run.send(flow[2], 0, 100)
@@ -982,9 +1015,9 @@ def voids(library, made, table):
     run.write(CONTROL, 3)
     run.op(RING_SYNC)
 
-    # With res_ready low, sequences 11 and 12 fill the result FIFO and the correlation of
-    # sequence 13 stops. Sequence 14 is voided while it runs and must not hold the beamformer.
-    # Sequence 15 pairs with sequence 13 and waits.
+    # With res_ready low, sequences 21 and 22 fill the result FIFO and the correlation of
+    # sequence 23 stops. Sequence 24 is voided while it runs and must not hold the beamformer.
+    # Sequence 25 pairs with sequence 23 and waits.
     run.op(SET_READY, 0)
     for emission in toward[:3]:
         run.send(emission)
@@ -992,9 +1025,9 @@ def voids(library, made, table):
     run.send(toward[4])
     run.wait_source()
 
-    # The beamformer now holds the end of sequence 16, which is cut at count 10 with the flag
-    # low. Sequence 17 is cut by a flagged chan_last at count 300 during the wait, which voids
-    # neither of them, and sequence 18 runs out of channel buffers.
+    # The beamformer now holds the end of sequence 26, which is cut at count 10 with the flag
+    # low. Sequence 27 is cut by a flagged chan_last at count 300 during the wait, which voids
+    # neither of them, and sequence 28 runs out of channel buffers.
     run.op(WAIT_CLK, 1000)
     run.send(toward[3], 0, 10)
     run.send(toward[2], 0, 300, abort=True)
@@ -1098,6 +1131,7 @@ def void_resets(library, made, table):
 
 def eco_cases(library, made, table):
     library.table(*table)
+    library.table(*DIRECT_TABLE)
     library.check()
     shared = (len(library.emissions), len(library.tables))
     if ECO_CASES.exists():
