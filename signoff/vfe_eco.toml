@@ -157,3 +157,19 @@ name = "eco_ready_count_top"
 build = "make eco-rtl && patch -p1 --batch --forward --fuzz=0 -d build/vfe_eco < tests/faults/eco_ready_count_top.patch"
 command = "make eco-cycle-equal"
 says = "chan_ready base 1, eco 0"
+
+# Each patches the ECO copy of the RTL, so make eco-rtl writes that copy first.
+[[fault]]
+patch = "tests/faults/eco_clear_loses_to_void.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=voids"
+
+[[fault]]
+patch = "tests/faults/eco_voided_before_count.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=voids"
+
+[[fault]]
+patch = "tests/faults/eco_void_holds_beamformer.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=voids"
