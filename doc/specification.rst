@@ -814,6 +814,29 @@ design has them, so the check keeps them:
 No run has a lag whose ``C`` equals the best's at the same distance from 0, so
 the case in which the negative lag keeps the best is not reached.
 
+Mutants that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two mutants of the sign-off's draw change no port. One opens the peak unit's
+upper gate of angle 5 too often, which only the clock gate check above sees.
+The other removes the reset of the correlator's ``point`` counter, and no input
+can make it change a port or a register that is read, for this reason:
+
+- ``point`` decides something only together with a granted read of the
+  previous line (``pair_first``, ``pair_last`` and ``correlation_final`` are
+  used only with ``grant_previous``). A grant needs ``corr_request``, which is
+  high only in cycles in which ``running`` is, because both take the same
+  next-state term. A reset clears ``running``, and only ``correlation_start``
+  sets it again, in the same cycle in which it loads ``point`` with 8. Every
+  cycle that uses ``point`` therefore follows a load.
+- Outside those cycles ``point`` reaches only ``corr_address``. The
+  accumulator port passes it to the macros' address pins when no lane access
+  is due, and selects a macro for it only on ``corr_grant``. A correlator
+  address without a grant therefore sits on the pins of a deselected macro.
+
+The sign-off's own analysis for such mutants (a macro's pins while idle) does
+not finish on the whole block, so its figure counts both as survivors.
+
 ECO revision
 ------------
 
