@@ -30,6 +30,7 @@ module vfe_tb;
   localparam logic [7:0] OP_MAIN_RESET = 8'h32;         // clk cycles held
   localparam logic [7:0] OP_WAIT_MAIN_RESET = 8'h33;
   localparam logic [7:0] OP_FIGURE = 8'h40;
+  localparam logic [7:0] OP_WAIT_FIGURE = 8'h41;        // largest wait since the previous such line
   localparam logic [7:0] OP_RESULTS = 8'h70;            // results expected in the run
   localparam logic [7:0] OP_END = 8'h7F;
 
@@ -326,6 +327,61 @@ module vfe_tb;
     return sends.size() == 0 && !source_active && !chan_valid;
   endfunction
 
+  // STREAM TIMING
+  // Bounds at the worst legal configuration, from the specification's Throughput section. A wait
+  // counts the cycles with chan_valid high and chan_ready low between two beats, and an emission
+  // the cycles with chan_valid high from its first beat to the next emission's.
+  localparam int WAIT_BOUND = 271;
+  localparam int STREAM_EMISSION_BOUND = 16392;
+
+  // A hold of CONTROL.accept or a result stream that is not always ready can hold ingress for
+  // longer, so either ends the checks for the rest of the run.
+  bit stream_checked = 1'b1;
+  longint wait_cycles = 0;
+  longint largest_wait = 0;
+  longint section_wait = 0;
+  longint stream_cycles = 0;
+  bit stream_open = 1'b0;
+  longint longest_emission = 0;
+
+  task automatic stop_stream_checks();
+    stream_checked = 1'b0;
+    wait_cycles = 0;
+    stream_open = 1'b0;
+  endtask
+
+  task automatic check_stream();
+    if (!stream_checked || !rst_n) begin
+      wait_cycles = 0;
+      stream_open = 1'b0;
+      return;
+    end
+    if (!chan_valid) return;
+
+    stream_cycles++;
+    if (!beat_taken) begin
+      wait_cycles++;
+      return;
+    end
+
+    if (wait_cycles > WAIT_BOUND)
+      fail($sformatf("ingress waited %0d cycles for a beat, over the bound of %0d", wait_cycles, WAIT_BOUND));
+    if (wait_cycles > largest_wait) largest_wait = wait_cycles;
+    if (wait_cycles > section_wait) section_wait = wait_cycles;
+    wait_cycles = 0;
+
+    if (chan_user[0]) begin
+      if (stream_open) begin
+        if (stream_cycles > STREAM_EMISSION_BOUND)
+          fail($sformatf("an emission took %0d cycles of the stream, over the bound of %0d", stream_cycles,
+                         STREAM_EMISSION_BOUND));
+        if (stream_cycles > longest_emission) longest_emission = stream_cycles;
+      end
+      stream_cycles = 0;
+      stream_open = 1'b1;
+    end
+  endtask
+
   // RESULT SINK
   logic [31:0] expected [RESULT_DEPTH];
   int results_expected = 0;
@@ -369,6 +425,7 @@ module vfe_tb;
     check_main_reset();
     check_image_bus();
     check_beat();
+    check_stream();
     check_result();
   end
 
@@ -721,6 +778,8 @@ module vfe_tb;
         fail($sformatf("an emission took %0d cycles, over the front end's %0d", emission_cycles, EMISSION_LIMIT));
       $display("FIGURE emission_cycles %0d", emission_cycles);
     end
+    $display("FIGURE max_wait_cycles %0d", largest_wait);
+    $display("FIGURE max_stream_emission_cycles %0d", longest_emission);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -780,8 +839,11 @@ module vfe_tb;
           results_expected = int'(a);
           if (results_expected > RESULT_DEPTH) fail("more results than the bench holds");
         end
-        OP_WRITE: push_item(d != 0 ? ITEM_WRITE_AFTER_RELEASE : ITEM_WRITE, a[15:0], b[15:0], '0, c[1:0], CHECK_NONE,
-                            1'b0, 1'b1, d, 0);
+        OP_WRITE: begin
+          if (a[15:0] == 16'h0000 && !b[0]) stop_stream_checks();
+          push_item(d != 0 ? ITEM_WRITE_AFTER_RELEASE : ITEM_WRITE, a[15:0], b[15:0], '0, c[1:0], CHECK_NONE,
+                    1'b0, 1'b1, d, 0);
+        end
         OP_READ: push_item(ITEM_READ, a[15:0], b[15:0], d[15:0], c[1:0], c[5:4], c[8], 1'b0, 0, 0);
         OP_FOREIGN: repeat (a) push_item(ITEM_FOREIGN, '0, '0, '0, '0, '0, 1'b0, 1'b0, 0, 0);
         OP_RING_IDLE: push_item(ITEM_IDLE, '0, '0, '0, '0, '0, 1'b0, 1'b0, 32'(a), 0);
@@ -845,6 +907,7 @@ module vfe_tb;
         end
         OP_SET_IDLE: idle_percent = int'(a);
         OP_HOLD: begin
+          stop_stream_checks();
           hold_beats = 1'b1;
           repeat (a) @(negedge clk);
           hold_beats = 1'b0;
@@ -859,8 +922,12 @@ module vfe_tb;
             end
           end
         end
-        OP_SET_READY: ready_percent = int'(a);
+        OP_SET_READY: begin
+          ready_percent = int'(a);
+          if (ready_percent < 100) stop_stream_checks();
+        end
         OP_STALL: begin
+          stop_stream_checks();
           ready_percent = 0;
           low_cycles = 0;
           start = clk_edge;
@@ -884,6 +951,13 @@ module vfe_tb;
           while (!rst_n || edges_since_release < 6) @(negedge clk);
         end
         OP_FIGURE: report_figure = 1'b1;
+        OP_WAIT_FIGURE: begin
+          if (!stream_checked)
+            fail("the script gives a wait figure after the stream checks were stopped");
+          else if (section_wait != longint'(a))
+            fail($sformatf("the largest wait since the last figure was %0d cycles, derived %0d", section_wait, a));
+          section_wait = 0;
+        end
         OP_END: begin
           if (int'(a) != results_expected) fail("the script's result counts disagree");
           while (!ring_quiet()) @(posedge ring_clk);

@@ -15,8 +15,9 @@ sys.path.insert(0, str(ROOT))
 from model import delay_table  # noqa: E402
 from model.vfe_model import (  # noqa: E402
     ANGLES, CHANNELS, CONTROL, CORR_SHIFT, DELAY_BASE, DELAY_STEP, FRAMING_ERRORS, IDENT, MAX_LAG,
-    POINTS, RANGE_CLAMPS, RESULTS, SEGMENTS, SEQ_LEN, SEQUENCES, VEL_SCALE, WEIGHT_BASE, WINDOW_CLAMPS,
-    REVISIONS, VfeModel, best_lag, correlate_segment, operand, pack_seed, score, seed_track, unpack_seed,
+    POINTS, RANGE_CLAMPS, RESULTS, SEGMENT_POINTS, SEGMENTS, SEQ_LEN, SEQUENCES, VEL_SCALE, WEIGHT_BASE,
+    WINDOW_CLAMPS, REVISIONS, VfeModel, best_lag, correlate_segment, operand, pack_seed, quantize_delay, score,
+    seed_track, unpack_seed,
 )
 
 COMMAND = "python3 tests/make_cases.py"
@@ -33,7 +34,7 @@ TABLE_WRITE, TABLE_READ, RING_RESET, PACKET_RING_RESET, WRITE_MAIN_RESET = 0x07,
 SEND, WAIT_BEATS, WAIT_SOURCE, SET_IDLE, HOLD = 0x10, 0x11, 0x12, 0x13, 0x14
 WAIT_RESULTS, SET_READY, STALL = 0x20, 0x21, 0x22
 WAIT_CLK, WAIT_RING, MAIN_RESET, WAIT_MAIN_RESET = 0x30, 0x31, 0x32, 0x33
-FIGURE, RESULT_COUNT, END = 0x40, 0x70, 0x7F
+FIGURE, WAIT_FIGURE, RESULT_COUNT, END = 0x40, 0x41, 0x70, 0x7F
 
 ERROR_NEVER, ERROR_ALWAYS, ERROR_EITHER = 0, 1, 2
 CHECK_EXACT, CHECK_EITHER_VALUE, CHECK_NONE = 0, 1, 2
@@ -172,6 +173,49 @@ def direct_table():
             for angle in range(ANGLES):
                 seeds.append(pack_seed((256 * segment + 2 * angle) * 32, 0, 0))
     return seeds
+
+
+# STREAM TIMING
+# A channel's first point enters the window 15 cycles after its last beat is written when the
+# beamformer is idle: three in ingress, one in the event queue, seven for the seed reads and four
+# in the delay generator. Its buffer is free for ingress one cycle after the last point leaves.
+IDLE_START = 15
+SEQUENCE_END_GAP = 8
+
+
+def window_time(seeds, channel, delay_step):
+    """Cycles that the window takes for a channel: the words fetched for each point, at least two."""
+    held = None
+    cycles = 0
+    for segment in range(SEGMENTS):
+        first = (channel * SEGMENTS + segment) * ANGLES
+        tracks = [seed_track(seeds[first + angle], delay_step) for angle in range(ANGLES)]
+        for point in range(SEGMENT_POINTS):
+            word = min(quantize_delay(track[point])[0] for track in tracks) >> 6
+            words = 8 if held is None else min(abs(word - held), 8)
+            held = word
+            cycles += max(2, words)
+    return cycles
+
+
+def largest_wait(windows):
+    """Largest ingress wait for a free buffer when emissions of one-emission sequences follow each
+    other from an idle beamformer, one beat a cycle; windows holds the window time of each channel."""
+    last = []
+    entry = []
+    largest = 0
+    for number, window in enumerate(windows):
+        start = last[-1] + 1 if last else 0
+        if number >= 2:
+            start = max(start, entry[-2] + windows[number - 2] + 1)
+            largest = max(largest, start - last[-1] - 1)
+        last.append(start + CHANNEL_BEATS - 1)
+        first = last[-1] + IDLE_START
+        if entry:
+            gap = SEQUENCE_END_GAP if number % CHANNELS == 0 else 0
+            first = max(first, entry[-1] + windows[number - 1] + gap)
+        entry.append(first)
+    return largest
 
 
 def hann_weights(floor):
@@ -881,6 +925,32 @@ def edges(library):
     for number, lines in enumerate(sequences):
         run.wait_beats((number + 1) * BEATS)
         assert operand_lines(run.model, number % 3, shift) == lines, "sequence %d" % number
+    run.wait_source()
+    stream_timing(run, len(files))
+
+    # Worst legal case: at the largest DELAY_STEP every point moves the window by eight words or
+    # more, so each point takes eight cycles. Segment 3 starts near the bottom of the buffer, so
+    # that no delay reaches the range clamp.
+    run.op(WAIT_CLK, 2000)
+    run.write(DELAY_STEP, 0xFFFF)
+    write_seeds(run, [3], lambda angle: pack_seed((128 + 2 * angle) * 32, 1, 0))
+    run.op(RING_SYNC)
+    for number in files:
+        run.send(number)
+    run.wait_source()
+    windows = stream_timing(run, len(files))
+    assert set(windows) == {POINTS * 8}, windows
+
+    # Every segment climbs to the range clamp within eleven points and stays there, so the window
+    # takes two cycles for each of its last points. The first point of the next segment then finds
+    # the window empty unless its seeds were read during the segment before. All seeds are equal,
+    # so seeds read for the wrong segment change only the timing.
+    run.op(WAIT_CLK, 2000)
+    write_seeds(run, range(SEGMENTS), lambda angle: pack_seed(700 * 32, 1, 0))
+    run.op(RING_SYNC)
+    run.send(files[0])
+    run.wait_source()
+    stream_timing(run, 1)
     results = [fields(word) for word in run.finish()]
 
     a, b, c = results[0:4], results[4:8], results[8:12]
@@ -899,6 +969,26 @@ def edges(library):
     assert winner == 5, winner
     _, raw = best_by_normalization(newest, previous, 1, whole_segment=False)
     assert raw.index(max(raw)) == 6 and raw[6] > raw[2], raw
+
+
+def write_seeds(run, segments, seed):
+    """The seeds of the given segments of every channel, each angle's from seed(angle)."""
+    for channel in range(CHANNELS):
+        for segment in segments:
+            for angle in range(ANGLES):
+                index = (channel * SEGMENTS + segment) * ANGLES + angle
+                run.write(DELAY_BASE + 2 * index, seed(angle) & 0xFFFF)
+                run.write(DELAY_BASE + 2 * index + 1, seed(angle) >> 16)
+
+
+def stream_timing(run, emissions):
+    """The largest wait of the emissions just streamed, from the table and step that the model holds."""
+    step = run.model.registers[DELAY_STEP]
+    windows = [window_time(run.model.delay_table, channel, step) for channel in range(CHANNELS)]
+    wait = largest_wait(windows * emissions)
+    run.op(WAIT_FIGURE, wait)
+    run.notes.append("window %d to %d cycles a channel, largest wait %d" % (min(windows), max(windows), wait))
+    return windows
 
 
 # ECO REVISION CASES
