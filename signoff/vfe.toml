@@ -139,3 +139,13 @@ reason = "the read answer is held stable until the synchronized answer toggle sh
 workload = "test=workload"
 sources.VDD = [["met5", 9.28, 1504.16], ["met5", 2424.12, 1504.16], ["met5", 9.28, 1476.96], ["met5", 2424.12, 1476.96], ["met5", 9.28, 1449.76], ["met5", 2424.12, 1449.76], ["met5", 9.28, 1422.56], ["met5", 2424.12, 1422.56], ["met5", 9.28, 1395.36], ["met5", 2424.12, 1395.36], ["met5", 9.28, 1368.16], ["met5", 2424.12, 1368.16], ["met5", 9.28, 1340.96], ["met5", 2424.12, 1340.96], ["met5", 9.28, 1313.76], ["met5", 2424.12, 1313.76], ["met5", 9.28, 1286.56], ["met5", 2424.12, 1286.56], ["met5", 9.28, 1259.36], ["met5", 2424.12, 1259.36], ["met5", 9.28, 1232.16], ["met5", 2424.12, 1232.16], ["met5", 9.28, 1204.96], ["met5", 2424.12, 1204.96], ["met5", 9.28, 1177.76], ["met5", 2424.12, 1177.76], ["met5", 9.28, 1150.56], ["met5", 2424.12, 1150.56], ["met5", 9.28, 1123.36], ["met5", 2424.12, 1123.36], ["met5", 9.28, 1096.16], ["met5", 2424.12, 1096.16], ["met5", 9.28, 1068.96], ["met5", 2424.12, 1068.96], ["met5", 9.28, 1041.76], ["met5", 2424.12, 1041.76], ["met5", 9.28, 1014.56], ["met5", 2424.12, 1014.56], ["met5", 9.28, 987.36], ["met5", 2424.12, 987.36], ["met5", 9.28, 960.16], ["met5", 2424.12, 960.16], ["met5", 9.28, 932.96], ["met5", 2424.12, 932.96], ["met5", 9.28, 905.76], ["met5", 2424.12, 905.76], ["met5", 9.28, 878.56], ["met5", 2424.12, 878.56], ["met5", 9.28, 851.36], ["met5", 2424.12, 851.36], ["met5", 9.28, 824.16], ["met5", 2424.12, 824.16], ["met5", 9.28, 796.96], ["met5", 2424.12, 796.96], ["met5", 9.28, 769.76], ["met5", 2424.12, 769.76], ["met5", 9.28, 742.56], ["met5", 2424.12, 742.56], ["met5", 9.28, 715.36], ["met5", 2424.12, 715.36], ["met5", 9.28, 688.16], ["met5", 2424.12, 688.16], ["met5", 9.28, 660.96], ["met5", 2424.12, 660.96], ["met5", 9.28, 633.76], ["met5", 2424.12, 633.76], ["met5", 9.28, 606.56], ["met5", 2424.12, 606.56], ["met5", 9.28, 579.36], ["met5", 2424.12, 579.36], ["met5", 9.28, 552.16], ["met5", 2424.12, 552.16], ["met5", 9.28, 524.96], ["met5", 2424.12, 524.96], ["met5", 9.28, 497.76], ["met5", 2424.12, 497.76], ["met5", 9.28, 470.56], ["met5", 2424.12, 470.56], ["met5", 9.28, 443.36], ["met5", 2424.12, 443.36], ["met5", 9.28, 416.16], ["met5", 2424.12, 416.16], ["met5", 9.28, 388.96], ["met5", 2424.12, 388.96], ["met5", 9.28, 361.76], ["met5", 2424.12, 361.76], ["met5", 9.28, 334.56], ["met5", 2424.12, 334.56], ["met5", 9.28, 307.36], ["met5", 2424.12, 307.36], ["met5", 9.28, 280.16], ["met5", 2424.12, 280.16], ["met5", 9.28, 252.96], ["met5", 2424.12, 252.96], ["met5", 9.28, 225.76], ["met5", 2424.12, 225.76], ["met5", 9.28, 198.56], ["met5", 2424.12, 198.56], ["met5", 9.28, 171.36], ["met5", 2424.12, 171.36], ["met5", 9.28, 144.16], ["met5", 2424.12, 144.16], ["met5", 9.28, 116.96], ["met5", 2424.12, 116.96], ["met5", 9.28, 89.76], ["met5", 2424.12, 89.76], ["met5", 9.28, 62.56], ["met5", 2424.12, 62.56], ["met5", 9.28, 35.36], ["met5", 2424.12, 35.36]]
 sources.VSS = [["met5", 9.28, 1490.56], ["met5", 2424.12, 1490.56], ["met5", 9.28, 1463.36], ["met5", 2424.12, 1463.36], ["met5", 9.28, 1436.16], ["met5", 2424.12, 1436.16], ["met5", 9.28, 1408.96], ["met5", 2424.12, 1408.96], ["met5", 9.28, 1381.76], ["met5", 2424.12, 1381.76], ["met5", 9.28, 1354.56], ["met5", 2424.12, 1354.56], ["met5", 9.28, 1327.36], ["met5", 2424.12, 1327.36], ["met5", 9.28, 1300.16], ["met5", 2424.12, 1300.16], ["met5", 9.28, 1272.96], ["met5", 2424.12, 1272.96], ["met5", 9.28, 1245.76], ["met5", 2424.12, 1245.76], ["met5", 9.28, 1218.56], ["met5", 2424.12, 1218.56], ["met5", 9.28, 1191.36], ["met5", 2424.12, 1191.36], ["met5", 9.28, 1164.16], ["met5", 2424.12, 1164.16], ["met5", 9.28, 1136.96], ["met5", 2424.12, 1136.96], ["met5", 9.28, 1109.76], ["met5", 2424.12, 1109.76], ["met5", 9.28, 1082.56], ["met5", 2424.12, 1082.56], ["met5", 9.28, 1055.36], ["met5", 2424.12, 1055.36], ["met5", 9.28, 1028.16], ["met5", 2424.12, 1028.16], ["met5", 9.28, 1000.96], ["met5", 2424.12, 1000.96], ["met5", 9.28, 973.76], ["met5", 2424.12, 973.76], ["met5", 9.28, 946.56], ["met5", 2424.12, 946.56], ["met5", 9.28, 919.36], ["met5", 2424.12, 919.36], ["met5", 9.28, 892.16], ["met5", 2424.12, 892.16], ["met5", 9.28, 864.96], ["met5", 2424.12, 864.96], ["met5", 9.28, 810.56], ["met5", 2424.12, 810.56], ["met5", 9.28, 783.36], ["met5", 2424.12, 783.36], ["met5", 9.28, 756.16], ["met5", 2424.12, 756.16], ["met5", 9.28, 728.96], ["met5", 2424.12, 728.96], ["met5", 9.28, 701.76], ["met5", 2424.12, 701.76], ["met5", 9.28, 674.56], ["met5", 2424.12, 674.56], ["met5", 9.28, 647.36], ["met5", 2424.12, 647.36], ["met5", 9.28, 620.16], ["met5", 2424.12, 620.16], ["met5", 9.28, 592.96], ["met5", 2424.12, 592.96], ["met5", 9.28, 565.76], ["met5", 2424.12, 565.76], ["met5", 9.28, 538.56], ["met5", 2424.12, 538.56], ["met5", 9.28, 511.36], ["met5", 2424.12, 511.36], ["met5", 9.28, 456.96], ["met5", 2424.12, 456.96], ["met5", 9.28, 429.76], ["met5", 2424.12, 429.76], ["met5", 9.28, 402.56], ["met5", 2424.12, 402.56], ["met5", 9.28, 375.36], ["met5", 2424.12, 375.36], ["met5", 9.28, 348.16], ["met5", 2424.12, 348.16], ["met5", 9.28, 320.96], ["met5", 2424.12, 320.96], ["met5", 9.28, 293.76], ["met5", 2424.12, 293.76], ["met5", 9.28, 266.56], ["met5", 2424.12, 266.56], ["met5", 9.28, 239.36], ["met5", 2424.12, 239.36], ["met5", 9.28, 212.16], ["met5", 2424.12, 212.16], ["met5", 9.28, 184.96], ["met5", 2424.12, 184.96], ["met5", 9.28, 157.76], ["met5", 2424.12, 157.76], ["met5", 9.28, 130.56], ["met5", 2424.12, 130.56], ["met5", 9.28, 103.36], ["met5", 2424.12, 103.36], ["met5", 9.28, 76.16], ["met5", 2424.12, 76.16], ["met5", 9.28, 48.96], ["met5", 2424.12, 48.96], ["met5", 9.28, 21.76], ["met5", 2424.12, 21.76]]
+
+# FAULTS
+# Each slows the beamformer's schedule; the edges run must see it.
+[[fault]]
+patch = "tests/faults/beamformer_late_seed.patch"
+fails = "bench:run/test=edges"
+
+[[fault]]
+patch = "tests/faults/window_slow_first_point.patch"
+fails = "bench:run/test=edges"
