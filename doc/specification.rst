@@ -220,24 +220,160 @@ and the correlator never reads the set that is being written.
 Throughput
 ----------
 
-An emission is 8,192 beats, one a cycle at best. The sample store holds two
-channels. While ingress writes channel c, the beamformer works on channel c-1.
-For each channel the window needs at most 256 + 8 reads and the lanes at most
-64 read-modify-writes, which take 128 of the accumulator slots. The beamformer
-therefore needs at most about 264 cycles a channel, and ingress waits for a
-free buffer at most 8 cycles a channel. That gives about 8,450 cycles an
-emission against the 8,700 that the front end allows. With the model's tables
-a channel spans about 150 words of the store, so the beamformer keeps up with
-ingress.
+An emission is 8,192 beats, one a cycle at best, and the front end allows
+8,700 cycles for it. The sample store holds two channels. While ingress writes
+channel c into one buffer, the beamformer works on channel c-1 in the other,
+and ingress can start channel c+1 only once the beamformer has released the
+buffer of c-1. The beamformer starts a channel only when its last beat has been
+written, so the buffer of a channel is held for 256 beats plus the
+beamformer's own time.
+
+Schedule of a channel
+~~~~~~~~~~~~~~~~~~~~~
+
+We count from the cycle in which ingress writes a channel's last beat. With the
+beamformer idle, the channel's buffer is free again W + 15 cycles later, where
+W is the window time of the channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Cycles
+     - Source
+   * - apodization stages to the channel event
+     - 3
+     - ingress
+   * - event queue to the first seed read
+     - 1
+     - beamformer
+   * - four seed reads, the last one registered three cycles later
+     - 7
+     - beamformer
+   * - delay generator stages to the window
+     - 4
+     - delay generator
+   * - window, from the first point's entry to the last point's exit
+     - W
+     - window
+   * - buffer release, seen by ingress in the next cycle
+     - 1
+     - beamformer
+
+A point stays in the window for the words it fetches, and for at least two
+cycles. It fetches all eight words at the first point of a channel and after a
+move of the window base (the lowest lane delay in words of four samples) by
+more than seven words, and otherwise one word per word moved. W is the sum over
+the 64 points, so it lies between 128 and 512 cycles. A point reaches the
+crossbar four cycles after it leaves, and its read and write-back take fixed
+accumulator slots (an even slot and the odd slot three cycles later), so the
+lanes never wait. The correlator takes the slots that are left.
+
+The seeds of the next segment are read while a segment is stepped. During the
+last segment they are those of the next channel if its event has arrived, and
+that channel's first point then enters the window in the cycle after the last
+point of the channel before. The first channel of a sequence also waits until
+the sequence end has left the lane pipeline, which makes it enter 8 or 9
+cycles after the last point of the previous channel, depending on the slot
+parity.
+
+Ingress waits
+~~~~~~~~~~~~~
+
+A wait is the cycles with ``chan_valid`` high and ``chan_ready`` low between two
+beats. It comes at a channel's first beat, when the other buffer is still held.
+If channel c-2 started with the beamformer idle and channel c-1 did not wait,
+the wait before channel c is W - 241 cycles, where W is that of channel c-2.
+This is the longest wait, because any other start of c-2 leaves less time to
+ingress. In a steady stream of equal channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window time W
+     - Pace
+     - Waits a channel
+     - Emission, cycles
+   * - 241 or less
+     - ingress
+     - none
+     - 8,192
+   * - 242 to 271
+     - channel pairs, the second started back to back
+     - up to W - 241, then alternating and adding up to W - 241 a pair
+     - 16 (W + 271)
+   * - 272 to 512
+     - beamformer
+     - up to W - 241, then W - 256, and 7 or 8 more after a sequence end
+     - 32 W, and 7 or 8 more at a sequence end
+
+The emission is counted as in the testbench, from an emission's first beat to
+the next emission's first beat, with the source offering a beat in every cycle.
+
+Worst legal configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface allows every ``DELAY_STEP`` and every seed. With ``DELAY_STEP``
+at 0xFFFF and a seed slope of at least one, every lane delay rises by more
+than 32 samples from one point to the next. Every point then moves the base by
+eight words or more and takes eight cycles, as long as no delay reaches the
+range clamp, which holds for segment starts up to about 500 samples. W is then
+512 for every channel, the largest possible, and:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+     - Run ``test=edges``, worst legal part
+   * - window time of a channel
+     - 512
+     - 512
+   * - beamformer time, from a channel's last beat to its buffer release
+     - 527
+     -
+   * - longest ingress wait a channel
+     - 271
+     - 271
+   * - longest emission
+     - 16,392
+     - 16,392
+
+The 16,392 cycles exceed the 8,700 that the front end allows, so the block does
+not keep up with every legal configuration. It keeps up when every channel's
+window time is at most 271 cycles, which gives at most 8,672 cycles an
+emission. A table meets this when the lowest lane delay never falls and rises
+by at most 16 samples from one point to the next, the segment boundaries
+included (W of at most 260). The model's tables give W of 154 to 155, so
+ingress never waits (8,192 cycles in run ``test=workload``). The direct table
+at 16 samples a point gives W = 260, with waits of up to 19 cycles and 8,496
+cycles an emission (run ``test=edges``).
+
+The testbench fails any wait over 271 cycles and any emission over 16,392 in
+every run whose result stream stays ready. For each section of run
+``test=edges`` the case generator derives the largest wait from the window time
+of every channel, and the testbench checks it exactly.
+
+Note that the latency from a sequence's last beat to its first result is not
+fixed. The peak unit skips the score division of an angle that scores 0 and the
+refinement of an integer lag, so its time depends on the data (982 and 969
+cycles from the correlation start to the first result in runs
+``test=workload`` and ``test=range``).
+
+Correlation
+~~~~~~~~~~~
 
 The correlation of sequences n and n-1 starts when the last write of sequence
 n has left the pipeline. It takes 2,032 reads (4 segments x 17 lags x 16
 points x 2, less 72 pairs outside the line) and three multiplier cycles a
-pair, 3,048 cycles in all, and runs in the slots the lanes leave free, which
-are at least half of every emission. It must end before sequence n+2 starts,
-because that sequence overwrites the set of sequence n-1. If it has not
-ended (the result stream is stalled), the beamformer waits at that set change
-and ingress then drops ``chan_ready``.
+pair, 3,050 cycles with the lanes idle, and runs in the slots the lanes leave
+free. The lanes take 128 slots a channel, and with two-cycle points they take
+every slot while they run, so the correlation of run ``test=workload`` takes
+5,466 cycles. It must end before sequence n+2 starts, because that sequence
+overwrites the set of sequence n-1. If it has not ended (the result stream is
+stalled, or a sequence is cut shorter than a correlation), the beamformer
+waits at that set change and ingress then drops ``chan_ready``. The waits
+above assume that this never happens.
 
 Clocks, resets and modes
 ------------------------
