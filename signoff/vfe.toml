@@ -145,3 +145,12 @@ sources.VSS = [["met5", 9.28, 1490.56], ["met5", 2424.12, 1490.56], ["met5", 9.2
 patch = "tests/faults/peak_upper_gate_open.patch"
 command = "make clock-gate-check"
 says = "clock gate upper[5]: open 1"
+
+# Each slows the beamformer's schedule; the edges run must see it.
+[[fault]]
+patch = "tests/faults/beamformer_late_seed.patch"
+fails = "bench:run/test=edges"
+
+[[fault]]
+patch = "tests/faults/window_slow_first_point.patch"
+fails = "bench:run/test=edges"
