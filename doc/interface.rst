@@ -160,6 +160,16 @@ is 0, while both channel buffers of the sample store are in use, and while the
 beamformer waits for the correlator at a change of accumulator set (see
 Sequences). Beats are never lost once accepted.
 
+The block keeps up with the front end's 8,700 cycles an emission when the
+lowest lane delay of each point never falls and rises by at most 16 samples
+from one point to the next, segment boundaries included. An emission then
+takes at most 8,672 cycles from a source that offers a beat in every cycle.
+``DELAY_STEP`` and the seeds can describe steeper lines (``DELAY_STEP`` alone
+reaches 32 samples a point). The block then drops ``chan_ready`` for up to 271 cycles
+before a channel and takes up to 16,392 cycles an emission, with every beat
+kept and every result exact. The specification's Throughput section derives
+these figures.
+
 Sequences and results
 ---------------------
 

@@ -803,8 +803,9 @@ Sizing
 
 ``LANES`` is eight, one lane per candidate angle. Six or seven lanes would
 need two read-modify-writes of each accumulator word per point to cover the
-eight angles, which takes 256 of the 264 accumulator slots of a channel and
-leaves the correlator too few, or else fewer candidate angles. Neither is
+eight angles. That takes 256 accumulator slots a channel, every slot of the
+256 cycles in which ingress receives a channel at the front end's pace, and
+leaves the correlator none, or else fewer candidate angles. Neither is
 acceptable, so ``LANES`` stays at eight and the accumulator word layout above
 holds.
 
