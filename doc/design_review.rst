@@ -8,7 +8,9 @@ R15 to R17 come from a second reading of the plan, against the same
 requirements. F1 to F7 come from a reading of the floorplan's channel
 arithmetic, E1 to E5 from a reading of the ECO revision's specification, and
 F8 to F11 from a reading of the 1.59:1 floorplan's comparison of
-arrangements, each against the requirements alone.
+arrangements, each against the requirements alone. V1 to V4 and E6 to E8 are
+the verification gaps that release 1.1 left open, each closed by a check that
+was seen to fail on a planted fault (the sign-off's fault table).
 
 .. list-table::
    :header-rows: 1
@@ -293,9 +295,86 @@ arrangements, each against the requirements alone.
      - ``voided`` is set with the ``SEQUENCES`` count; a ``clear`` in that cycle
        clears both.
      - Bench run ``eco/voids`` (register reads after voids).
+   * - V1
+     - serious
+     - The Throughput section promised at most about 264 beamformer cycles
+       and 8 cycles of ingress wait a channel. Run ``test=edges`` waited 19
+       cycles, and with ``DELAY_STEP`` at 0xFFFF and seeds of slope 1 every
+       point takes eight window cycles: waits of 271 cycles and 16,392
+       cycles an emission, over the front end's 8,700.
+     - The Throughput section derives the schedule from the RTL (a channel's
+       buffer is free W + 15 cycles after its last beat, waits of up to
+       W - 241) and states the worst legal figures. The interface states the
+       delay slope of at most 16 samples a point within which the 8,700
+       cycles hold. The RTL is unchanged, and the steeper settings stay
+       slower than the front end.
+     - Bench bounds of 271 cycles a wait and 16,392 an emission in every run
+       with a ready result stream; exact derived waits in the three parts of
+       ``test=edges``; faults ``beamformer_late_seed`` and
+       ``window_slow_first_point``; run 18.
+   * - V2
+     - minor
+     - The beamformer mutant that reads seeds 4 to 6 cycles late survived,
+       because ingress hid the delay in every run.
+     - Covered by V1: the exact waits of ``test=edges`` at the range clamp
+       see a late seed read.
+     - Sign-off ``mutants`` (caught by ``test=edges``); fault
+       ``beamformer_late_seed``.
+   * - V3
+     - minor
+     - The mutant that opens the peak unit's upper gate of angle 5 also at a
+       lag that is itself a new best changes only the power, so every port
+       and the sign-off's mutant check missed it.
+     - The specification states the load cycles of every clock-gated register
+       bank of the peak unit. Checkers bound to the peak unit, its divider and
+       result FIFO, and the configuration assert each of 68 gates against
+       them over the bench's ten runs.
+     - ``make clock-gate-check`` in ``make ci`` and ``make signoff``; fault
+       ``peak_upper_gate_open``; run 18. The sign-off still counts the mutant
+       as a survivor.
+   * - V4
+     - minor
+     - The mutant that removes the reset of the correlator's ``point``
+       counter survived every run.
+     - None possible: every cycle that uses ``point`` follows a load by
+       ``correlation_start``, and otherwise it reaches only a deselected
+       macro's address pins (specification, Verification notes).
+     - Listed as a survivor in the README.
+   * - E6
+     - minor
+     - The ECO bench never placed a ``clear`` in the exact cycle in which a
+       void counts ``SEQUENCES`` and sets ``CONTROL.voided``. A void whose set
+       won over that clear, or a bit set a cycle before the count (E5),
+       passed every run.
+     - Run ``eco/voids`` sweeps a clear over ten voided one-beat sequences at
+       two ring phases, before, in and after the cycle of the count, and
+       every read-back must show the void in both registers or in neither.
+     - Bench run ``eco/voids``; faults ``eco_clear_loses_to_void`` and
+       ``eco_voided_before_count``.
+   * - E7
+     - minor
+     - With results flowing, a void's end that held the beamformer for a few
+       cycles passed every run, because with the model's tables the
+       beamformer keeps ahead of ingress.
+     - Run ``eco/voids`` beamforms its first eight emissions on the direct
+       table, which keeps the beamformer behind ingress, and the emissions
+       after two voided ends must take the cycles of the one after a plain
+       end, with ``chan_ready`` low in the same cycles. A hold that ends
+       within the end's four-cycle drain is not seen at the ports.
+     - Bench run ``eco/voids``; fault ``eco_void_holds_beamformer``.
+   * - E8
+     - minor
+     - An ECO RTL whose ``chan_ready`` also drops at counts 8,190 and 8,191
+       changes the ECO revision with the flag never set, yet passes the
+       bench on 8 of its 10 base runs, the workload included.
+     - ``make eco-cycle-equal`` runs every base run of the bench on both
+       revisions with the same seed and compares every output port in every
+       ``clk`` and ``ring_clk`` cycle.
+     - ``make eco-cycle-equal`` in ``make ci`` and ``make eco-signoff``; fault
+       ``eco_ready_count_top``; run 18.
 
 The review checked these and found them sound: about 8,450 cycles an emission against
-8,700; correlation reads in the slots the lanes leave free; the lanes'
+8,700 (which V1 later limited to delay tables of at most 16 samples a point); correlation reads in the slots the lanes leave free; the lanes'
 read-modify-write against the macros' falling-edge read; 24-bit headroom for
 eight emissions and 36-bit correlation sums; 2.28 mm2 of macros in a 2,350 by
 1,480 um outline; 198 west, 163 east and 56 north pins; stage timing at the
