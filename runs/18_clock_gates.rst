@@ -96,3 +96,23 @@ Not checked
   the configuration, whose weight gates are checked on the base only.
 - The needless loads that the table keeps (Verification notes, Clock gating).
 - ``make ci`` was not run whole. Its two new steps were run on their own.
+
+Figures with the longer edges run
+---------------------------------
+
+The throughput checks extended run ``test=edges`` with steeper delay tables.
+``make clock-gate-check`` on commit f11254d, which holds both changes, passed
+with these gated edges::
+
+  run                           previous       best      upper       bank       work    operand    divider fifo_entry  fifo_head     weight  verdict
+  +test=workload                     204        331        262         96        608        216       1803          0         12         32  pass
+  +test=backpressure +seed=1         340        518        428        160       1102        359       2996          7         20         32  pass
+  +test=backpressure +seed=2         340        518        428        160       1102        359       2996          7         20         32  pass
+  +test=main_reset                   152        257        207         64        368        144       1213          0          8         96  pass
+  +test=ring_reset                   136        226        187         64        373        144       1223          0          8         32  pass
+  +test=crossing                       0          0          0          0          0          0          0          0          0         72  pass
+  +test=edges                        544       1115        580        256       2028        555       4525          0         32         32  pass
+  +test=range                        204        340        263         96        760        209       1613          0         12         32  pass
+  +test=config                       340        569        428        160       1267        360       2921          0         20         36  pass
+  +test=corr_shift                   204        483        229         96        606        194       1497          0         12         32  pass
+  all runs                          2464       4357       3012       1152       8214       2540      20787         14        144        428

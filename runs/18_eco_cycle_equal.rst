@@ -131,3 +131,22 @@ Not checked
   edge, is not seen.
 - ``scan_out`` is compared in functional mode only, where the RTL ties it
   low.
+
+Figures with the longer edges run
+---------------------------------
+
+The throughput checks extended run ``test=edges`` with steeper delay tables.
+``make eco-cycle-equal`` on commit f11254d, which holds both changes, passed::
+
+  run                          clk cycles ring cycles other flags  result
+  +test=workload                    64355       19499       16358  equal
+  +test=backpressure +seed=1       139999       42419       24682  equal
+  +test=backpressure +seed=2       139999       42419       24567  equal
+  +test=main_reset                  97233       29461       32658  equal
+  +test=ring_reset                  56200       17028       12247  equal
+  +test=crossing                    63279       19173           0  equal
+  +test=edges                      181213       54907       36901  equal
+  +test=range                       73184       22174       16305  equal
+  +test=config                     115293       34933       36749  equal
+  +test=corr_shift                 121709       36877       45014  equal
+  eco cycle equality passed: 10 runs, 1052464 clk and 318890 ring_clk cycles equal
