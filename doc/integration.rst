@@ -142,6 +142,18 @@ eco-scan-flush``, runs 16 and 17). In shift mode both clocks run at 40 ns with
 stage. In functional operation ``scan_out`` shows the last flip-flop of each
 chain.
 
+Channel rate
+------------
+
+The block takes an emission in at most 8,700 cycles, the front end's rate,
+only while every point's lowest lane delay rises by at most 16 samples from
+the one before (the delay tables of the model's geometry rise by about 9.3).
+The register ring accepts steeper ``DELAY_STEP`` values and seeds, and the
+block then holds ``chan_ready`` low for up to 271 cycles before a channel and
+takes up to 16,392 cycles an emission, with no beat lost (interface, Channel
+stream; specification, Throughput). The front end must hold its samples, or
+the chip's software must keep the tables within that slope.
+
 ECO revision
 ------------
 
@@ -154,6 +166,10 @@ differ only in that ``chan_user[1]`` is read and ``CONTROL`` bit 2
 (``voided``) reads back a void. Pins, pin order, outline, macros, power grid
 and clock tree are those of the base revision, and the sign-off's frozen
 check holds them (``signoff/vfe_eco.toml``).
+
+With the flag never set, the ECO revision equals the base revision at every
+output port in every cycle over the bench's ten runs (``make
+eco-cycle-equal``, run 18).
 
 The ECO revision is the base RTL with ``eco/vfe_eco.patch`` applied by
 ``make eco-rtl``. It is laid into the base revision's routed database by
