@@ -1,5 +1,7 @@
 name,figure,value
 vfe,bench_emission_cycles,8192
+vfe,bench_max_stream_emission_cycles,8192
+vfe,bench_max_wait_cycles,0
 vfe,cell_area_um2,637635
 vfe,core_area_um2,3.65504e+06
 vfe,die_area_um2,3.71979e+06
@@ -14,6 +16,8 @@ vfe,synth_cells,41515
 vfe,timed_endpoints,48706
 vfe,wire_length_um,3.3212e+06
 vfe_eco,bench_emission_cycles,8192
+vfe_eco,bench_max_stream_emission_cycles,8192
+vfe_eco,bench_max_wait_cycles,0
 vfe_eco,cell_area_um2,637939
 vfe_eco,core_area_um2,3.65504e+06
 vfe_eco,die_area_um2,3.71979e+06
