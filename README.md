@@ -10,14 +10,24 @@ with ten SRAM macros, delivered in two revisions: the base revision, and the
 ECO revision, in which `chan_user[1]` is the emission-abort flag that voids a
 sequence.
 
-![Routed layout of the base revision: the four 512x32 in the north band, the accumulators in the south band and the straight channel with its pocket](doc/layout.png)
+![Routed layout of the base revision (make picture): the four 512x32 in the north band, the accumulators in the south band, the straight channel between them and the pocket under u_acc0 between the sample store's read ports. Cells are coloured by unit; grey cells are synthesis logic without a unit name, black cells were added by the layout.](doc/layout.png)
 
-**Release 1.1.** Both revisions stand at a 1.59:1 outline, 2,433.40 x
-1,528.64 um, on a floorplan chosen from a comparison of five arrangements
-(the specification's Floorplan and Channel arithmetic, runs/16). One
-`make signoff` on a clean checkout of commit 3c3ce40 rebuilt both and gave
-SIGNOFF PASS on each (runs/17): base 29 checks passed, ECO 30 with its frozen check. With the release bars (`signoff run --release`) each gives SIGNOFF PASS, its record check included (base 30 passed, ECO 31). Release 1.1 is the commit that records these figures; both layouts were built from the files of commit 3c3ce40, which later commits leave unchanged. The previous release, 1.0, is
-commit 202e967, with a 1.49:1 outline of 2,356.12 x 1,577.60 um.
+**Release 1.2.** This release closes the verification gaps of release 1.1.
+The throughput is derived from the RTL's schedule and asserted in every
+streaming run, the beamformer's late seed read is caught, the peak unit's
+clock gates are checked against their stated load cycles, and the ECO
+revision is checked cycle by cycle against the base, at a clear in the cycle
+of a void and for a void's timing (design review V1 to V4 and E6 to E8,
+runs/18). Each new check fails on a planted fault of the sign-off's fault
+table. The RTL and both layouts are those of release 1.1, at a 1.59:1 outline
+of 2,433.40 x 1,528.64 um. One `make signoff` on a clean checkout of commit
+f11254d rebuilt both, with final DEFs byte for byte those of release 1.1, and
+gave SIGNOFF PASS on each (runs/19): base 30 checks passed, ECO 31 with its
+frozen check. With the release bars (`signoff run --release`) each gives
+SIGNOFF PASS, its record check included (base 31 passed, ECO 32). Release 1.2 is the
+commit that records these figures; the commits after f11254d change only
+documents and records. The previous release, 1.1, is commit fdde9c4, and
+release 1.0 is commit 202e967.
 
 **RTL freeze.** The base RTL is frozen from commit c2c5f5f on. The ECO
 revision is that RTL with `eco/vfe_eco.patch` applied by make to a copy.
@@ -29,9 +39,10 @@ recorded in `runs/signoff.csv`, and the project's own scripts on the same
 builds. The SRAMs have typical-corner Liberty views only, so every figure
 marked (est.) rests on them and is an estimate.
 
-| Target | Specification | Base revision (run 16) | ECO revision (run 17) | Source |
+| Target | Specification | Base revision (runs 16, 19) | ECO revision (runs 17, 19) | Source |
 |---|---|---|---|---|
 | Emission time, sustained workload | at most 8,700 cycles | 8,192 cycles | 8,192 cycles | sign-off `bench`, `test=workload` |
+| Emission time, worst legal configuration | at most 8,700 cycles | 16,392 cycles and waits of 271 at `DELAY_STEP` 0xFFFF (open); 8,496 and 19 at 16 samples a point | same | bench `test=edges`, specification's Throughput |
 | Main clock at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | 12.12 ns | setup slack +0.858 ns | setup slack +0.858 ns | sign-off `slack`, extracted |
 | Hold at ff, 50 ps uncertainty | no negative slack | +0.040 ns, both modes | +0.039 ns, both modes | sign-off `slack` |
 | SRAM paths (est.) | no negative slack | setup +3.042 ns at ss (SRAM to flop), hold +0.094 ns at ff (flop to SRAM) | setup +3.052 ns at ss (SRAM to flop), hold +0.094 ns at ff (flop to SRAM) | `make timing-record` |
@@ -53,7 +64,10 @@ marked (est.) rests on them and is an estimate.
 | Scan | full scan, eight chains | 7 x 1,524 on `clk`, 1 x 576 on `ring_clk`; flush passes | chains 1 and 2 at 1,525; flush passes | `make scan-flush`, `make eco-scan-flush` |
 | Reset | no control output unknown after reset | passes on the RTL and the final netlist | passes on the final netlist | `make reset-x` |
 | Coverage | 90% lines and branches | 99.7% lines, 98.3% branches | 99.9% lines, 98.5% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
+| Clock gating | every gate opens only in its load cycles | 68 of 159 gates checked, no miss | base RTL only | `make clock-gate-check` |
+| ECO equal to base with the flag low | every output port in every cycle | | 1,052,464 `clk` and 318,890 `ring_clk` cycles equal over ten runs | `make eco-cycle-equal` |
+| Planted faults | each project check fails on its fault | 3 of 3 caught | 4 of 4 caught | sign-off `faults` |
 | Equivalence | netlists equal the RTL | proved | proved | `make equivalence`, sign-off `equiv`, `rtl` |
 
 ## Layout of the repository
@@ -86,7 +100,8 @@ The test command, which CI runs:
     make ci
 
 It runs the model self-tests, the sign-off command's lock, design, bench,
-coverage and mutant checks, synthesis, the layout flow through legalization,
+coverage and mutant checks, the clock gate check and the ECO's cycle
+comparison with the base, each with its failing case, synthesis, the layout flow through legalization,
 the equivalence proof, the early sign-off on the placed DEF, the floorplan
 check and both simulation checks, each with its failing case.
 
@@ -98,10 +113,32 @@ check and both simulation checks, each with its failing case.
 | `make eco-equivalence`, `make eco-count`, `make eco-grid-check` | the ECO's proof against the patched RTL, its gate and flop count, and its supply wiring against the base; each has a `-bad` target with its failing case |
 | `make handoff` | GDS, abstract LEF, netlist, Liberty and SPEF at the slow and fast corners, the SDC files and the routed database of both revisions |
 | `make layout-figures`, `make buffer-census`, `make channel-cuts`, `make timing-record` | utilization and clock figures, the added cells by what they serve, the nets across the channel with the pins that face each gap and a picture of where each unit was placed, and the worst paths of a sign-off run |
+| `make clock-gate-check`, `make eco-cycle-equal` | the clock gates' enables against their stated load cycles over the bench's runs, and the ECO revision against the base in every cycle; each has a `-bad` target with its failing case |
 | `make picture` | the routed layout picture above |
 
 ## Open items
 
+- The block keeps up with the front end's 8,700 cycles an emission only for
+  delay tables whose lowest lane delay rises by at most 16 samples a point
+  (the model's tables take 9.25, and 8,192 cycles). The ring lets
+  `DELAY_STEP` and the seeds describe steeper lines; the block then takes up
+  to 16,392 cycles an emission, keeping every beat and every result (run 18,
+  design review V1). The interface states the limit. A faster window needs an
+  RTL change.
+- Two base mutants survive the sign-off's check. The correlator's point
+  counter without its reset changes no port or read register, because every
+  cycle that uses it follows a load (specification, Verification notes). The
+  peak unit's upper gate opened too often changes only power: the project's
+  clock gate check catches it, but the sign-off's port-only check cannot.
+- The clock gate check covers the 68 gates whose load cycles the
+  specification states (peak unit, divider, result FIFO, weights); the other
+  91 have no stated load cycle, and a gate of theirs that opens too often
+  would go unseen. Three needless loads of the peak unit are stated as the
+  design has them, and no run reaches a tie of two lags equally near 0.
+- The ECO bench cannot see a void's end that holds the beamformer for less
+  than its four-cycle drain, and it places the clear in the cycle of the
+  count by its own timing, shown by the planted faults rather than from the
+  ports.
 - The channel arithmetic keeps the worst cut of every section 10% under its
   track bound. The shipped base meets it with 2% to spare in the east section
   (1,026 nets against 1,045, run 16), but trials of the same arrangement with
@@ -116,14 +153,3 @@ check and both simulation checks, each with its failing case.
 - Placed cells are 52,226 against about 39,000 in the requirements. The
   specification's Sizing section corrects the plan to about 52,000 at eight
   lanes, without padding or cutting function.
-- The specification says ingress waits for a free buffer at most 8 cycles a
-  channel; in run `test=edges` it waits up to 18 (9.5 on average), while the
-  emission stays within 8,700 cycles (8,496).
-- Three base mutants survive. The beamformer's prefetch mutant delays seed
-  reads by 4 to 6 cycles, hidden behind ingress, and no budget that the
-  specification states sees it; the correlator's point counter is loaded at
-  every start; the peak unit's clock-gate enable stuck on only reloads a
-  value that the next lag update loads again.
-- The ECO bench does not check cycle equality with the base revision, the
-  clear in the cycle of a void, or that a void never holds the beamformer
-  while results flow (only a hang with the results stalled would show).
