@@ -70,7 +70,8 @@
       "+test=edges",
       "+test=range",
       "+test=config",
-      "+test=corr_shift"
+      "+test=corr_shift",
+      "+test=steep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -66,7 +66,7 @@
       "+test=backpressure +seed=2",
       "+test=main_reset",
       "+test=ring_reset",
-      "+test=crossing",
+      "+test=crossing_steep",
       "+test=edges",
       "+test=range",
       "+test=config",

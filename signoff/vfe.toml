@@ -154,3 +154,9 @@ fails = "bench:run/test=edges"
 [[fault]]
 patch = "tests/faults/window_slow_first_point.patch"
 fails = "bench:run/test=edges"
+
+# One more window cycle a channel gives W = 264 at the steepest table of the record, a wait of 23
+# where the steep run derives 22.
+[[fault]]
+patch = "tests/faults/window_slow_first_point.patch"
+fails = "bench:run/test=steep"

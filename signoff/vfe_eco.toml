@@ -173,3 +173,10 @@ fails = "bench:run/test=voids"
 patch = "tests/faults/eco_void_holds_beamformer.patch"
 build = "make eco-rtl"
 fails = "bench:run/test=voids"
+
+# The ECO bench runs the steepest table after the crossing script; one more window cycle a channel
+# must fail that run's exact wait.
+[[fault]]
+patch = "tests/faults/eco_window_slow_first_point.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=crossing_steep"

@@ -178,6 +178,28 @@ def direct_table():
 
 DIRECT_TABLE = ("direct table: angle a of point p at sample 16p + 2a", direct_table())
 
+# The steepest line of the record: the lowest lane climbs from sample 0 to 1,022 15/16 in 63 equal
+# steps of 16.237 samples, the step of a line on the axis of the element under it, from the array
+# face at a point pitch of 0.625 mm. Lane a starts a/16 sample later and rises 2a/512 sample a
+# point less, so that every lane ends in the record and the deepest points of lane 7 are lowest.
+STEEP_STEP = 0x81E6
+STEEP_WINDOW = 263
+
+
+def steep_table():
+    seeds = []
+    for channel in range(CHANNELS):
+        for segment in range(SEGMENTS):
+            for angle in range(ANGLES):
+                first = SEGMENT_POINTS * segment
+                delay = 128 * angle + first * (STEEP_STEP - 8 * angle)
+                seeds.append(pack_seed(delay // 64, -2 * angle, 0))
+    return seeds
+
+
+STEEP_TABLE = ("steepest line of the record: lowest lane from sample 0 to 1,022 at 16.237 samples a point",
+               steep_table())
+
 # STREAM TIMING
 # A channel's first point enters the window 15 cycles after its last beat is written when the
 # beamformer is idle: three in ingress, one in the event queue, seven for the seed reads and four
@@ -546,6 +568,11 @@ def ring_reset(library, made, table):
 
 def crossing(library, table):
     run = Run("crossing", library)
+    crossing_script(run, table)
+    run.finish()
+
+
+def crossing_script(run, table):
     settings = [(SEQ_LEN, 5), (CORR_SHIFT, 6), (VEL_SCALE, 0x1234), (DELAY_STEP, 0x4B00)]
     weights = [0x4000 + 0x100 * channel for channel in range(CHANNELS)]
     run.load(table, weights, settings)
@@ -597,7 +624,6 @@ def crossing(library, table):
         run.write(address, old)
         run.read_all(weights=(0, 9, 22, 31))
     run.op(RING_SYNC)
-    run.finish()
 
 
 def scattered_table(seeds, rng):
@@ -758,6 +784,37 @@ def corr_shift(library, made, table):
     assert strong_shift_0 > 100 and strong_shift_4 > 0
     results = run.finish()
     assert len(results) == 12
+
+
+def steep_stream(run, made):
+    """Four one-emission sequences through the steepest table, with every delay in the record."""
+    run.load(STEEP_TABLE, hann_weights(0.15),
+             [(DELAY_STEP, STEEP_STEP), (SEQ_LEN, 1), (CORR_SHIFT, 4), (VEL_SCALE, 0x0180)])
+    before = run.model.status()["RANGE_CLAMPS"]
+    run.op(FIGURE)
+    run.op(SET_READY, 100)
+    for emission in made["flow"][:4]:
+        run.send(emission)
+    run.wait_source()
+    windows = stream_timing(run, 4)
+    assert set(windows) == {STEEP_WINDOW}, windows
+    assert run.model.status()["RANGE_CLAMPS"] == before
+
+
+def steep(library, made):
+    run = Run("steep", library)
+    steep_stream(run, made)
+    run.finish()
+
+
+def crossing_steep(library, made, table):
+    """The crossing run's script, its closing reads, and then the steep stream."""
+    run = Run("crossing_steep", library)
+    crossing_script(run, table)
+    run.op(WAIT_CLK, 200)
+    run.read_counters()
+    steep_stream(run, made)
+    run.finish()
 
 
 def range_case(library, made):
@@ -1258,6 +1315,8 @@ def main():
     range_case(library, made)
     config(library, made, table)
     corr_shift(library, made, table)
+    steep(library, made)
+    crossing_steep(library, made, table)
     library.write()
     report(library)
     size = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file() and ECO_CASES not in path.parents)
