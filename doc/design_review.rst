@@ -306,12 +306,20 @@ was seen to fail on a planted fault (the sign-off's fault table).
        buffer is free W + 15 cycles after its last beat, waits of up to
        W - 241) and states the worst legal figures. The interface states the
        delay slope of at most 16 samples a point within which the 8,700
-       cycles hold. The RTL is unchanged, and the steeper settings stay
-       slower than the front end.
+       cycles hold. The RTL is unchanged. The Throughput section then bounds
+       every table of lines in the 1,024-sample record to W of at most 264
+       (8,560 cycles an emission), with 263 and 8,544 at the steepest, 16.24
+       samples a point, so the 8,700 hold for every real line. The interface
+       states the steeper register settings, which describe no line, as an
+       integration rule at up to 16,392 cycles.
      - Bench bounds of 271 cycles a wait and 16,392 an emission in every run
        with a ready result stream; exact derived waits in the three parts of
        ``test=edges``; faults ``beamformer_late_seed`` and
-       ``window_slow_first_point``; run 18.
+       ``window_slow_first_point``; run 18. The steepest table of the record
+       in ``test=steep`` (base) and ``test=crossing_steep`` (ECO), with exact
+       waits and the 8,700-cycle emission check; faults
+       ``window_slow_first_point`` and ``eco_window_slow_first_point`` on
+       those runs; run 20.
    * - V2
      - minor
      - The beamformer mutant that reads seeds 4 to 6 cycles late survived,

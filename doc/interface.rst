@@ -160,15 +160,25 @@ is 0, while both channel buffers of the sample store are in use, and while the
 beamformer waits for the correlator at a change of accumulator set (see
 Sequences). Beats are never lost once accepted.
 
-The block keeps up with the front end's 8,700 cycles an emission when the
-lowest lane delay of each point never falls and rises by at most 16 samples
-from one point to the next, segment boundaries included. An emission then
-takes at most 8,672 cycles from a source that offers a beat in every cycle.
-``DELAY_STEP`` and the seeds can describe steeper lines (``DELAY_STEP`` alone
-reaches 32 samples a point). The block then drops ``chan_ready`` for up to 271 cycles
-before a channel and takes up to 16,392 cycles an emission, with every beat
-kept and every result exact. The specification's Throughput section derives
+The block keeps up with the front end's 8,700 cycles an emission for every
+delay table of lines of the image whose delays lie in the 1,024-sample record.
+Such a table takes at most 8,560 cycles an emission from a source that offers
+a beat in every cycle, and the steepest of them, 16.24 samples a point, takes
+8,544 (run ``test=steep``). The specification's Throughput section derives
 these figures.
+
+The registers can describe tables that are no line, and keeping to lines is an
+integration rule. A table meets the rule when its seeds come from straight
+lines at angles under 45° with every delay in the record, or, for a table of
+any other origin, when its lowest lane delay never falls and rises by at most
+16 samples from one point to the next, segment boundaries included.
+``DELAY_STEP`` alone reaches 32 samples a point, and seeds can place segments
+that jump back. The window is loaded from the sample store one 64-bit word a
+cycle, and a point whose window moves by eight words or more takes eight
+cycles, so such a table moves the window further than 271 cycles a channel
+allow. The block then drops ``chan_ready`` for up to 271 cycles before a
+channel and takes up to 16,392 cycles an emission, with every beat kept and
+every result exact.
 
 Sequences and results
 ---------------------

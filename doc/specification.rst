@@ -375,6 +375,99 @@ ingress. In a steady stream of equal channels:
 The emission is counted as in the testbench, from an emission's first beat to
 the next emission's first beat, with the source offering a beat in every cycle.
 
+Delay tables of real lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seeds describe lines of the image, and every delay of a table lies in the
+record of 1,024 samples, at most 1,022 15/16 after the range clamp. The record
+bounds the window time of every table that a line can produce, and the bound
+is under 271 cycles, so the block keeps the front end's 8,700 cycles an
+emission for every such table.
+
+For two points Δ apart on a straight line, the transmit path from the virtual
+source and the receive path to an element each change by at most Δ, so the
+two-way delay changes by at most 2Δ fs/c from one point to the next. The
+lowest lane delay, a minimum over the lanes, changes by no more than its
+steepest lane. The distance from a fixed point is a convex function of the
+position along a line, so each lane's steps grow from the near points to the
+deep ones, and the steepest step lies at the deep end.
+
+A line of the image is a ray from the array centre at a steering angle θ, with
+its 64 points at depths r0 + kΔ from any r0 of 0 or more. The virtual source
+lies on the axis at any distance behind the array, a plane wave included, and
+the elements stand anywhere on the array line. Along such a ray:
+
+- the transmit path grows by at least Δ cos θ a point, and the receive path to
+  any element falls by at most Δ sin θ, so for angles under 45° no lane delay
+  ever falls, and neither does the lowest lane delay;
+- both paths of a point at depth r are at least r cos θ long, so the deepest
+  point lies at least 126 Δ cos θ fs/c samples out. Within the record this
+  gives Δ of at most 1,022.94 c / (126 fs cos θ) and a step of at most
+  1,022.94 / (63 cos θ) samples a point: 16.24 on the axis and 16.36 at 7°,
+  for any array, source and start depth.
+
+The window time follows from the moves of the window base. With m the number
+of words by which the base moves at a point (eight fetched for eight or more),
+W = 8 + the sum over the other 63 points of max(2, m). The base never falls
+and stays within words 0 to 255, so the moves add up to at most 255 words, and
+W is at most 263 while every point moves by two words or more. A point moves
+by less only where a lane steps by less than 9 samples, which happens near the
+array, before the steps have grown. With n such points first, the remaining
+63 - n points move by at most (63 - n) x 16.36 / 4 + 1 words, and W is at most
+8 + 2n + 4.09 (63 - n) + 1, which is below 265 for every n of 1 or more. Every
+table of real lines in the record therefore has W of at most 264 cycles, which
+gives at most 16 (264 + 271) = 8,560 cycles an emission.
+
+The geometry helper ``model/steep_lines.py`` searches the lines directly, at
+the widest point pitch that keeps each line in the record and slightly below
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lines searched
+     - Largest W
+     - Steepest lowest lane step (samples)
+     - Emission, cycles
+   * - any array, source and start depth, angles 0° to 45°
+     - 263, on the axis from the array face at a pitch of 0.625 mm
+     - 16.24 at that line; 18.54 at 45°, where W is 219
+     - 8,544
+   * - the model's geometry (32 elements at 0.3 mm, source 10 mm behind,
+       20 MHz, 1,540 m/s, -7° to +7°), start depths 0 to 40 mm
+     - 260, from the array face at a pitch of 0.619 mm
+     - 16.07
+     - 8,496
+
+The model's geometry gives its steepest table for lines that start at the
+array face. The table generator fits no seeds to those lines within 8 mm of
+the array, because their near points bend more than the curve field holds, so
+the tables of that geometry that the block can hold are slower still. The
+model's own tables, 0.36 mm a point from 14 mm, take 9.25 samples a point and
+W of 154 to 155, and ingress never waits (8,192 cycles in run
+``test=workload``).
+
+Run ``test=steep`` streams four one-emission sequences through the bound's
+worst case, the steepest table of the record. Its lowest lane climbs from
+sample 0 to 1,022 in 63 equal steps of 16.237 samples (``DELAY_STEP`` 0x81E6),
+the line on the axis of the element under it, and the other lanes lie within
+a sample of it, every delay in the record. W is 263 in every channel, ingress
+waits up to 22 cycles, and an emission takes 8,544 cycles, as derived. The
+case generator derives the waits from the window times, the testbench checks
+them exactly and the results against the model, and it fails the run if an
+emission takes more than 8,700 cycles.
+
+No table steeper than this keeps the rate in this architecture. The window is
+loaded from the sample store one 64-bit word of four samples a cycle, so a
+point whose base moves by m words takes m cycles, and one whose base moves by
+eight words or more takes eight, refetching the whole window. A channel's
+window time is thus the base's movement in words plus two cycles for each
+point that moves by less than two, and it stays within 271 cycles only while
+the base moves by at most 263 words over the channel's 64 points. The record
+allows 255. A table that moves the base further has points more than a record
+apart or segments that jump back, and each jump back is paid in window words
+as well, so it describes no line.
+
 Worst legal configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -404,20 +497,19 @@ range clamp, which holds for segment starts up to about 500 samples. W is then
      - 16,392
      - 16,392
 
-The 16,392 cycles exceed the 8,700 that the front end allows, so the block does
-not keep up with every legal configuration. It keeps up when every channel's
-window time is at most 271 cycles, which gives at most 8,672 cycles an
-emission. A table meets this when the lowest lane delay never falls and rises
-by at most 16 samples from one point to the next, the segment boundaries
-included (W of at most 260). The model's tables give W of 154 to 155, so
-ingress never waits (8,192 cycles in run ``test=workload``). The direct table
-at 16 samples a point gives W = 260, with waits of up to 19 cycles and 8,496
-cycles an emission (run ``test=edges``).
+The 16,392 cycles exceed the 8,700 that the front end allows, but these
+settings describe no line of the image. The segments of ``test=edges`` at
+0xFFFF jump back by 224 samples at two boundaries and by 864 at the third,
+and a line at 32 samples a point would leave the record within 32 points. The
+interface states such settings as an integration rule. The direct table, 16
+samples a point from sample 0 with no jump at the segment boundaries, gives
+W = 260, with waits of up to 19 cycles and 8,496 cycles an emission (run
+``test=edges``).
 
 The testbench fails any wait over 271 cycles and any emission over 16,392 in
-every run whose result stream stays ready. For each section of run
-``test=edges`` the case generator derives the largest wait from the window time
-of every channel, and the testbench checks it exactly.
+every run whose result stream stays ready. For each section of runs
+``test=edges`` and ``test=steep`` the case generator derives the largest wait
+from the window time of every channel, and the testbench checks it exactly.
 
 Note that the latency from a sequence's last beat to its first result is not
 fixed. The peak unit skips the score division of an angle that scores 0 and the
