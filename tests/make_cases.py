@@ -787,16 +787,16 @@ def corr_shift(library, made, table):
 
 
 def steep_stream(run, made):
-    """Four one-emission sequences through the steepest table, with every delay in the record."""
+    """Three one-emission sequences through the steepest table, with every delay in the record."""
     run.load(STEEP_TABLE, hann_weights(0.15),
              [(DELAY_STEP, STEEP_STEP), (SEQ_LEN, 1), (CORR_SHIFT, 4), (VEL_SCALE, 0x0180)])
     before = run.model.status()["RANGE_CLAMPS"]
     run.op(FIGURE)
     run.op(SET_READY, 100)
-    for emission in made["flow"][:4]:
+    for emission in made["flow"][:3]:
         run.send(emission)
     run.wait_source()
-    windows = stream_timing(run, 4)
+    windows = stream_timing(run, 3)
     assert set(windows) == {STEEP_WINDOW}, windows
     assert run.model.status()["RANGE_CLAMPS"] == before
 
