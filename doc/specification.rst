@@ -447,7 +447,7 @@ model's own tables, 0.36 mm a point from 14 mm, take 9.25 samples a point and
 W of 154 to 155, and ingress never waits (8,192 cycles in run
 ``test=workload``).
 
-Run ``test=steep`` streams four one-emission sequences through the bound's
+Run ``test=steep`` streams three one-emission sequences through the bound's
 worst case, the steepest table of the record. Its lowest lane climbs from
 sample 0 to 1,022 in 63 equal steps of 16.237 samples (``DELAY_STEP`` 0x81E6),
 the line on the axis of the element under it, and the other lanes lie within
