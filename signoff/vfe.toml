@@ -158,5 +158,6 @@ fails = "bench:run/test=edges"
 # One more window cycle a channel gives W = 264 at the steepest table of the record, a wait of 23
 # where the steep run derives 22.
 [[fault]]
+name = "window_slow_first_point_steep"
 patch = "tests/faults/window_slow_first_point.patch"
 fails = "bench:run/test=steep"
