@@ -168,17 +168,17 @@ a beat in every cycle, and the steepest of them, 16.24 samples a point, takes
 these figures.
 
 The registers can describe tables that are no line, and keeping to lines is an
-integration rule. A table meets the rule when its seeds come from straight
-lines at angles under 45° with every delay in the record, or, for a table of
-any other origin, when its lowest lane delay never falls and rises by at most
-16 samples from one point to the next, segment boundaries included.
-``DELAY_STEP`` alone reaches 32 samples a point, and seeds can place segments
-that jump back. The window is loaded from the sample store one 64-bit word a
-cycle, and a point whose window moves by eight words or more takes eight
-cycles, so such a table moves the window further than 271 cycles a channel
-allow. The block then drops ``chan_ready`` for up to 271 cycles before a
-channel and takes up to 16,392 cycles an emission, with every beat kept and
-every result exact.
+integration rule. A table meets the rule when its seeds come from lines of the
+image (rays from the array centre at angles under 45°) with every delay in the
+record. A table of any other origin meets it when its lowest lane delay never
+falls and rises by at most 16 samples from one point to the next, segment
+boundaries included. ``DELAY_STEP`` alone reaches 32 samples a point, and
+seeds can place segments that jump back. The window is loaded from the sample
+store one 64-bit word a cycle, and a point whose window moves by eight words
+or more takes eight cycles, so a table outside the rule can move the window
+further than 271 cycles a channel allow. The block then drops ``chan_ready``
+for up to 271 cycles before a channel and takes up to 16,392 cycles an
+emission, with every beat kept and every result exact.
 
 Sequences and results
 ---------------------

@@ -87,21 +87,35 @@ Runs
 
    * - Command
      - Result
-   * - ``make bench`` (base: lock, design, bench, coverage, mutants)
-     - PASS; 11 runs, ``rtl_simulation_s`` 30.2; mutants 93.3%, control 100%
+   * - ``signoff run signoff/vfe.toml --only lock,design,bench``
+     - PASS, 11 runs, ``rtl_simulation_s`` 33.7; ``test=steep`` 8,544 cycles
+       an emission, waits of 22, 8 of 8 results
+   * - ``make bench`` (adds coverage and mutants)
+     - PASS with four steep emissions; mutants 93.3%, 100% in control
    * - ``make eco-rtl``, ``signoff run signoff/vfe_eco.toml --only lock,design,bench``
-     - PASS; 12 runs; ``rtl_simulation_s`` 40.2 and 44.2 in two runs beside
-       the layout runs (see below)
-   * - ``test=steep``, ``test=crossing_steep``, simulator alone
-     - BENCH PASS, 8 of 8 results, ``FIGURE emission_cycles 8544``,
-       ``FIGURE max_wait_cycles 22``
+     - PASS, 12 runs, ``rtl_simulation_s`` 37.3; ``test=crossing_steep``
+       8,544 cycles, waits of 22
+   * - ``make eco-cycle-equal``
+     - pass, 11 runs, 1,109,790 ``clk`` and 336,259 ``ring_clk`` cycles equal
+       (``test=steep`` 57,326 and 17,369)
+   * - ``make clock-gate-check``
+     - pass, 11 runs; ``test=steep`` opens every checked group but the FIFO
+       entries
+   * - ``make clock-gate-check-bad``, ``make eco-cycle-equal-bad``
+     - each refused its planted fault, as expected
+   * - ``signoff run signoff/vfe.toml --only faults``
+     - 4 of 4 caught
+   * - ``signoff run signoff/vfe_eco.toml --only faults``
+     - 5 of 5 caught
 
-The ECO bench's time is the wall time of its runs, and the machine carried
-layout runs at a load of 4 to 8 while it ran, with the simulator at 380 to
-500 us of simulated time a second. ``crossing_steep`` simulates 1.47 ms
-against 0.77 ms for ``crossing``, 0.7 ms more in about 18.6 ms of the twelve
-runs, which adds about 4% to the 30.8 s of the last clean sign-off, about
-32 s on a quiet machine. That figure is an estimate; no quiet run was made.
+The bench's time is the wall time of its runs, and the layout runs beside it
+kept the machine at a load of 4 to 16. The ECO bench took 37.3, 44.2 and
+47.1 s in three runs, and the old ECO list 40.2 and 38.5 s in two runs at the
+same load, so the figure measures the load more than the bench. The simulated
+``clk`` cycles of the twelve ECO runs rise from 1,447,308 to 1,504,543, or
+4%, which would put the last clean sign-off's 30.8 s at about 32.0 s. The
+base's eleven runs simulate 1,109,779 cycles against 1,052,464 for its ten,
+5% more. Neither figure was measured on a quiet machine.
 
 Fault
 -----
@@ -114,10 +128,12 @@ Fault
      - What failed
    * - ``window_slow_first_point.patch`` (base)
      - ``test=steep``
-     - FAULTS_BASE
+     - the exact wait, 23 cycles against the derived 22 (W = 264), and
+       nothing else: the emissions stay within 8,700
    * - ``eco_window_slow_first_point.patch`` (ECO copy)
      - ``test=crossing_steep``
-     - FAULTS_ECO
+     - the exact wait, 23 cycles against 22, and nothing else; the other
+       four ECO faults were still caught
 
 Not checked
 -----------
