@@ -169,7 +169,7 @@ these figures.
 
 The registers can describe tables that are no line, and keeping to lines is an
 integration rule. A table meets the rule when its seeds come from lines of the
-image (rays from the array centre at angles under 45°) with every delay in the
+image (rays from the array centre at angles under 45 degrees) with every delay in the
 record. A table of any other origin meets it when its lowest lane delay never
 falls and rises by at most 16 samples from one point to the next, segment
 boundaries included. ``DELAY_STEP`` alone reaches 32 samples a point, and

@@ -384,27 +384,27 @@ bounds the window time of every table that a line can produce, and the bound
 is under 271 cycles, so the block keeps the front end's 8,700 cycles an
 emission for every such table.
 
-For two points Δ apart on a straight line, the transmit path from the virtual
-source and the receive path to an element each change by at most Δ, so the
-two-way delay changes by at most 2Δ fs/c from one point to the next. The
-lowest lane delay, a minimum over the lanes, changes by no more than its
-steepest lane. The distance from a fixed point is a convex function of the
-position along a line, so each lane's steps grow from the near points to the
-deep ones, and the steepest step lies at the deep end.
+For two points Delta apart on a straight line, the transmit path from the
+virtual source and the receive path to an element each change by at most
+Delta, so the two-way delay changes by at most 2 Delta fs/c from one point to
+the next. The lowest lane delay, a minimum over the lanes, changes by no more
+than its steepest lane. The distance from a fixed point is a convex function
+of the position along a line, so each lane's steps grow from the near points
+to the deep ones, and the steepest step lies at the deep end.
 
-A line of the image is a ray from the array centre at a steering angle θ, with
-its 64 points at depths r0 + kΔ from any r0 of 0 or more. The virtual source
-lies on the axis at any distance behind the array, a plane wave included, and
-the elements stand anywhere on the array line. Along such a ray:
+A line of the image is a ray from the array centre at a steering angle theta,
+with its 64 points at depths r0 + k Delta from any r0 of 0 or more. The
+virtual source lies on the axis at any distance behind the array, a plane wave
+included, and the elements stand anywhere on the array line. Along such a ray:
 
-- the transmit path grows by at least Δ cos θ a point, and the receive path to
-  any element falls by at most Δ sin θ, so for angles under 45° no lane delay
-  ever falls, and neither does the lowest lane delay;
-- both paths of a point at depth r are at least r cos θ long, so the deepest
-  point lies at least 126 Δ cos θ fs/c samples out. Within the record this
-  gives Δ of at most 1,022.94 c / (126 fs cos θ) and a step of at most
-  1,022.94 / (63 cos θ) samples a point: 16.24 on the axis and 16.36 at 7°,
-  for any array, source and start depth.
+- the transmit path grows by at least Delta cos theta a point, and the receive
+  path to any element falls by at most Delta sin theta, so for angles under 45
+  degrees no lane delay ever falls, and neither does the lowest lane delay;
+- both paths of a point at depth r are at least r cos theta long, so the
+  deepest point lies at least 126 Delta cos theta fs/c samples out. Within the
+  record this gives Delta of at most 1,022.94 c / (126 fs cos theta) and a step
+  of at most 1,022.94 / (63 cos theta) samples a point: 16.24 on the axis and
+  16.36 at 7 degrees, for any array, source and start depth.
 
 The window time follows from the moves of the window base. With m the number
 of words by which the base moves at a point (eight fetched for eight or more),
@@ -429,12 +429,12 @@ it:
      - Largest W
      - Steepest lowest lane step (samples)
      - Emission, cycles
-   * - any array, source and start depth, angles 0° to 45°
+   * - any array, source and start depth, angles 0 to 45 degrees
      - 263, on the axis from the array face at a pitch of 0.625 mm
-     - 16.24 at that line; 18.54 at 45°, where W is 219
+     - 16.24 at that line; 18.54 at 45 degrees, where W is 219
      - 8,544
    * - the model's geometry (32 elements at 0.3 mm, source 10 mm behind,
-       20 MHz, 1,540 m/s, -7° to +7°), start depths 0 to 40 mm
+       20 MHz, 1,540 m/s, -7 to +7 degrees), start depths 0 to 40 mm
      - 260, from the array face at a pitch of 0.619 mm
      - 16.07
      - 8,496
@@ -455,7 +455,9 @@ a sample of it, every delay in the record. W is 263 in every channel, ingress
 waits up to 22 cycles, and an emission takes 8,544 cycles, as derived. The
 case generator derives the waits from the window times, the testbench checks
 them exactly and the results against the model, and it fails the run if an
-emission takes more than 8,700 cycles.
+emission takes more than 8,700 cycles. The ECO revision's bench runs the same
+stream after the whole script of ``test=crossing``, which streams no beat, as
+run ``test=crossing_steep`` in place of ``test=crossing``.
 
 No table steeper than this keeps the rate in this architecture. The window is
 loaded from the sample store one 64-bit word of four samples a cycle, so a

@@ -10,11 +10,11 @@ derivation, under Delay tables of real lines.
 Derivation
 ----------
 
-Along a straight line each path changes by at most the point pitch Δ, so the
-two-way delay steps by at most 2Δ fs/c, and the steps grow towards the deep
-points. For a ray from the array centre at angle θ both paths of a point at
-depth r are at least r cos θ, so a line whose deepest delay lies in the record
-steps by at most 1,022.94 / (63 cos θ) samples: 16.24 on the axis, 16.36 at 7°.
+Along a straight line each path changes by at most the point pitch Delta, so the
+two-way delay steps by at most 2 Delta fs/c, and the steps grow towards the deep
+points. For a ray from the array centre at angle theta both paths of a point at
+depth r are at least r cos theta, so a line whose deepest delay lies in the record
+steps by at most 1,022.94 / (63 cos theta) samples: 16.24 on the axis, 16.36 at 7 degrees.
 The lowest lane delay of such a line never falls, so its window base moves by
 at most 255 words over a channel, and W = 8 + the sum of max(2, m) over the
 points is at most 263 while each point moves two words or more, and at most
@@ -91,7 +91,9 @@ Runs
      - PASS, 11 runs, ``rtl_simulation_s`` 33.7; ``test=steep`` 8,544 cycles
        an emission, waits of 22, 8 of 8 results
    * - ``make bench`` (adds coverage and mutants)
-     - PASS with four steep emissions; mutants 93.3%, 100% in control
+     - PASS, ``rtl_simulation_s`` 30.7; coverage 99.7% of lines, 98.3% of
+       branches; mutants 28 of 30 (93.3%), 100% in control, the same two
+       survivors
    * - ``make eco-rtl``, ``signoff run signoff/vfe_eco.toml --only lock,design,bench``
      - PASS, 12 runs, ``rtl_simulation_s`` 37.3; ``test=crossing_steep``
        8,544 cycles, waits of 22
@@ -138,7 +140,7 @@ Fault
 Not checked
 -----------
 
-- The derivation covers rays from the array centre at angles under 45°, with
+- The derivation covers rays from the array centre at angles under 45 degrees, with
   the virtual source on the axis behind the centre. Lines from another origin
   or a source off the axis are outside it, and the helper's sweep is a grid,
   not a proof. The bound with slow points near the array assumes that the
