@@ -336,7 +336,7 @@ was seen to fail on a planted fault (the sign-off's fault table).
      - The specification states the load cycles of every clock-gated register
        bank of the peak unit. Checkers bound to the peak unit, its divider and
        result FIFO, and the configuration assert each of 68 gates against
-       them over the bench's ten runs.
+       them over every run of the base bench.
      - ``make clock-gate-check`` in ``make ci`` and ``make signoff``; fault
        ``peak_upper_gate_open``; run 18. The sign-off still counts the mutant
        as a survivor.
@@ -382,7 +382,7 @@ was seen to fail on a planted fault (the sign-off's fault table).
        ``eco_ready_count_top``; run 18.
 
 The review checked these and found them sound: about 8,450 cycles an emission against
-8,700 (which V1 later limited to delay tables of at most 16 samples a point); correlation reads in the slots the lanes leave free; the lanes'
+8,700 (which V1 later showed for every delay table of a line in the record, and not for register settings that describe no line); correlation reads in the slots the lanes leave free; the lanes'
 read-modify-write against the macros' falling-edge read; 24-bit headroom for
 eight emissions and 36-bit correlation sums; 2.28 mm2 of macros in a 2,350 by
 1,480 um outline; 198 west, 163 east and 56 north pins; stage timing at the

@@ -146,13 +146,14 @@ Channel rate
 ------------
 
 The block takes an emission in at most 8,700 cycles, the front end's rate,
-only while every point's lowest lane delay rises by at most 16 samples from
-the one before (the delay tables of the model's geometry rise by about 9.3).
-The register ring accepts steeper ``DELAY_STEP`` values and seeds, and the
-block then holds ``chan_ready`` low for up to 271 cycles before a channel and
-takes up to 16,392 cycles an emission, with no beat lost (interface, Channel
-stream; specification, Throughput). The front end must hold its samples, or
-the chip's software must keep the tables within that slope.
+for every delay table of lines of the image whose delays lie in the
+1,024-sample record: at most 8,560 cycles, and 8,544 at the steepest such
+table (specification, Throughput). The register ring also accepts
+``DELAY_STEP`` values and seeds that describe no line, such as segments that
+jump back. The block then holds ``chan_ready`` low for up to 271 cycles before
+a channel and takes up to 16,392 cycles an emission, with no beat lost
+(interface, Channel stream). The chip's software must therefore load tables of
+lines only, or of slopes of at most 16 samples a point.
 
 ECO revision
 ------------
@@ -168,8 +169,8 @@ and clock tree are those of the base revision, and the sign-off's frozen
 check holds them (``signoff/vfe_eco.toml``).
 
 With the flag never set, the ECO revision equals the base revision at every
-output port in every cycle over the bench's ten runs (``make
-eco-cycle-equal``, run 18).
+output port in every cycle over the base bench's eleven runs (``make
+eco-cycle-equal``, run 20).
 
 The ECO revision is the base RTL with ``eco/vfe_eco.patch`` applied by
 ``make eco-rtl``. It is laid into the base revision's routed database by

@@ -964,7 +964,7 @@ Verification notes
 Clock gating
 ~~~~~~~~~~~~
 
-``make clock-gate-check`` runs the bench's ten runs on the RTL with checkers
+``make clock-gate-check`` runs every run of the base bench on the RTL with checkers
 bound to the peak unit, its divider and result FIFO, and the configuration
 (``tb/clock_gate_checks.sv``). Each checker works out the load cycles from the
 unit's ports and its own copy of the scan and hand-off, not from the gate
@@ -978,7 +978,7 @@ enables, and asserts in every cycle out of reset:
   of the pushed word telling whether the lag was refined.
 
 The check fails on any failed assertion, on a run that is missing or does not
-end with BENCH PASS, and on a group with no gated edge over the ten runs. The
+end with BENCH PASS, and on a group with no gated edge over all the runs. The
 planted fault ``peak_upper_gate_open`` opens the upper gate of angle 5 also at a
 lag that replaces the best, which changes no port, and must fail it.
 

@@ -38,3 +38,4 @@ run,netlist,settings,stage reached,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 17b,frozen RTL,as 17a with the tree builder's own tree,GDS and sign-off timing,+0.640,0.00,+0.037,0,0,636337,2433.4 x 1528.6,16_floorplan_1_6.rst
 16,frozen RTL,arrangement E at 1.59:1 with the review's fixes; designed clock structure; no track kept back by the router,GDS and whole sign-off from a clean checkout: SIGNOFF PASS,+0.858,0.00,+0.040,0,0,637635,2433.4 x 1528.6,16_floorplan_1_6.rst 17_release_1_1.rst
 19,frozen RTL,as 16; release 1.2 bench with throughput bounds and planted faults,GDS and whole sign-off from a clean checkout: SIGNOFF PASS,+0.858,0.00,+0.040,0,0,637635,2433.4 x 1528.6,19_release_1_2.rst
+20,frozen RTL,as 19; steepest table of the record as bench run test=steep (base) and after the crossing script as test=crossing_steep (ECO),RTL bench and faults of both revisions: PASS; no layout run,,,,,,,2433.4 x 1528.6,20_real_lines.rst

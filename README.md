@@ -42,7 +42,7 @@ marked (est.) rests on them and is an estimate.
 | Target | Specification | Base revision (runs 16, 19) | ECO revision (runs 17, 19) | Source |
 |---|---|---|---|---|
 | Emission time, sustained workload | at most 8,700 cycles | 8,192 cycles | 8,192 cycles | sign-off `bench`, `test=workload` |
-| Emission time, worst legal configuration | at most 8,700 cycles | 16,392 cycles and waits of 271 at `DELAY_STEP` 0xFFFF (open); 8,496 and 19 at 16 samples a point | same | bench `test=edges`, specification's Throughput |
+| Emission time, steepest line in the record | at most 8,700 cycles | 8,544 cycles and waits of 22 (W 263; at most 8,560 for any line in the record); 16,392 and 271 at `DELAY_STEP` 0xFFFF, which describes no line (integration rule) | same (`test=crossing_steep`) | bench `test=steep`, `test=edges`, specification's Throughput, run 20 |
 | Main clock at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | 12.12 ns | setup slack +0.858 ns | setup slack +0.858 ns | sign-off `slack`, extracted |
 | Hold at ff, 50 ps uncertainty | no negative slack | +0.040 ns, both modes | +0.039 ns, both modes | sign-off `slack` |
 | SRAM paths (est.) | no negative slack | setup +3.042 ns at ss (SRAM to flop), hold +0.094 ns at ff (flop to SRAM) | setup +3.052 ns at ss (SRAM to flop), hold +0.094 ns at ff (flop to SRAM) | `make timing-record` |
@@ -66,7 +66,7 @@ marked (est.) rests on them and is an estimate.
 | Coverage | 90% lines and branches | 99.7% lines, 98.3% branches | 99.9% lines, 98.5% branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
 | Clock gating | every gate opens only in its load cycles | 68 of 159 gates checked, no miss | base RTL only | `make clock-gate-check` |
-| ECO equal to base with the flag low | every output port in every cycle | | 1,052,464 `clk` and 318,890 `ring_clk` cycles equal over ten runs | `make eco-cycle-equal` |
+| ECO equal to base with the flag low | every output port in every cycle | | 1,109,790 `clk` and 336,259 `ring_clk` cycles equal over eleven runs (run 20) | `make eco-cycle-equal` |
 | Planted faults | each project check fails on its fault | 3 of 3 caught | 4 of 4 caught | sign-off `faults` |
 | Equivalence | netlists equal the RTL | proved | proved | `make equivalence`, sign-off `equiv`, `rtl` |
 
@@ -118,13 +118,11 @@ check and both simulation checks, each with its failing case.
 
 ## Open items
 
-- The block keeps up with the front end's 8,700 cycles an emission only for
-  delay tables whose lowest lane delay rises by at most 16 samples a point
-  (the model's tables take 9.25, and 8,192 cycles). The ring lets
-  `DELAY_STEP` and the seeds describe steeper lines; the block then takes up
-  to 16,392 cycles an emission, keeping every beat and every result (run 18,
-  design review V1). The interface states the limit. A faster window needs an
-  RTL change.
+- Register settings that describe no line of the image (segments that jump
+  back, points more than a record apart, such as `DELAY_STEP` 0xFFFF) take up
+  to 16,392 cycles an emission, keeping every beat and every result. Every
+  table of a line within the record keeps the 8,700 cycles (run 20), and the
+  interface states keeping to lines as an integration rule.
 - Two base mutants survive the sign-off's check. The correlator's point
   counter without its reset changes no port or read register, because every
   cycle that uses it follows a load (specification, Verification notes). The
