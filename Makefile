@@ -75,7 +75,7 @@ write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(call layout_script,flow/write_def.tcl)
 
 # stage name, input database, hook scripts, flow steps
 define layout_stage
-$(eval $(call stamp,$(1),$(2) $(3) flow/config.mk tools/tools.mk))
+$(eval $(call stamp,$(1),$(2) $(3) flow/config.mk flow/wire_rc.tcl tools/tools.mk))
 $(BUILD)/$(1).odb: $(HASHES)/$(1)
 	$(FLOW_MAKE) $(4)
 	$$(call write_def,$$@,$(BUILD)/$(1).def)
@@ -90,7 +90,7 @@ $(eval $(call layout_stage,2_2_floorplan_macro,$(BUILD)/2_1_floorplan.odb,flow/m
 $(eval $(call layout_stage,2_3_floorplan_tapcell,$(BUILD)/2_2_floorplan_macro.odb,flow/taps.tcl flow/plan.tcl,do-2_3_floorplan_tapcell))
 $(eval $(call layout_stage,2_4_floorplan_pdn,$(BUILD)/2_3_floorplan_tapcell.odb,flow/grid.tcl flow/macro_straps.tcl flow/check_grid.tcl flow/plan.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call layout_stage,3_3_place_gp,$(BUILD)/2_4_floorplan_pdn.odb,flow/scan_stitch.tcl flow/check_constraints.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
-$(eval $(call layout_stage,3_4_place_resized,$(BUILD)/3_3_place_gp.odb,flow/repair.tcl,do-3_4_place_resized))
+$(eval $(call layout_stage,3_4_place_resized,$(BUILD)/3_3_place_gp.odb,flow/scan_enable_tree.tcl flow/repair.tcl,do-3_4_place_resized))
 $(eval $(call layout_stage,3_5_place_dp,$(BUILD)/3_4_place_resized.odb,flow/gap_clear.tcl flow/eco_room.tcl flow/unit_labels.tcl flow/check_place.tcl flow/check_constraints.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
 
 $(eval $(call layout_stage,4_1_cts,$(BUILD)/3_5_place_dp.odb $(SDC_FILES),flow/clock_tree.tcl flow/clock_structure.tcl flow/plan.tcl flow/eco_room.tcl flow/unit_labels.tcl flow/post_tree.tcl flow/scan_restitch.tcl flow/clock_balance.tcl flow/macro_pins.tcl flow/macro_clock_skew.tcl,do-4_1_cts do-4_cts))

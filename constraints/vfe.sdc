@@ -68,12 +68,13 @@ set_input_delay {*}$main_reference -min 0.0 $result_ready
 set_output_delay {*}$main_reference -max 4.8 $result_outputs
 set_output_delay {*}$main_reference -min 0.0 $result_outputs
 
-# In the layout flow alone scan_en and test_mode are timed as clk inputs with a third of the
-# period, so that repair builds the scan_en tree and buffers the test_mode fan-out.
+# In the layout flow alone scan_en and test_mode are timed as clk inputs that arrive with the
+# clock edge. Both are static in every sign-off mode, so this only keeps their fan-outs inside a
+# period. A later arrival made repair time the reset trees from test_mode more tightly than from
+# the reset synchronizers, which is the path that the modes time.
 if {$test_value eq "free"} {
   set test_inputs [found [get_ports {scan_en test_mode}] "scan_en and test_mode"]
-  set_input_delay {*}$main_reference -max [expr {$main_period / 3}] $test_inputs
-  set_input_delay {*}$main_reference -min 0.0 $test_inputs
+  set_input_delay {*}$main_reference 0.0 $test_inputs
 }
 
 # RING_CLK INTERFACES

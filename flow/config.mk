@@ -57,10 +57,24 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 # was mostly buffering of paths with slack left (runs/11).
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# The scan_en tree is built by location before the electrical repair: buf_16 leaves over at most
+# 36 flops each, then branches of at most 12 buffers. Leaves of 44 flops reached 0.79 ns of slew
+# after extraction, over the 0.75 ns limit (runs/21).
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
+export SCAN_ENABLE_BUFFER = sky130_fd_sc_hd__buf_16
+export SCAN_ENABLE_LEAF_SINKS = 36
+export SCAN_ENABLE_BRANCH_FANOUT = 12
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/gap_clear.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 export TNS_END_PERCENT = 100
+# Setup repair sizes cells and swaps pins only. In every trial sizing alone met every endpoint,
+# at placement, after the tree and on global routes, and the buffering that followed it then
+# added up to 3,300 buffers on paths that had already met (runs/21).
+export SETUP_MOVE_SEQUENCE = sizeup,sizedown,swap
+
+# WIRE ESTIMATES
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 
 # ROUTING LAYERS
 # Signals stay on met1 to met4; met5 carries the chip's power.
