@@ -38,3 +38,5 @@ for {set eco_round 1} {[set found [extracted_violations]] > 0} {incr eco_round} 
   global_connect
 }
 puts "Slew ECO: no pin over its limit and hold above the margin after extraction"
+
+source [file join [file dirname [info script]] clock_pin_diodes.tcl]
