@@ -49,6 +49,9 @@ foreach blockage [$block getBlockages] {
     lappend gaps [list [$box xMin] [$die yMin] [$box xMax] [$box yMax]]
   }
 }
+# Cells within two rows of a gap's mouth are moved as well, since legalization can push them
+# into its first row.
+set reach [expr {2 * $row}]
 set moved 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] getType] eq "BLOCK"} continue
@@ -58,7 +61,7 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach gap $gaps {
     lassign $gap gap_x0 gap_y0 gap_x1 gap_y1
-    if {$x < $gap_x0 || $x > $gap_x1 || $y < $gap_y0 || $y > $gap_y1} continue
+    if {$x < $gap_x0 || $x > $gap_x1 || $y < $gap_y0 - $reach || $y > $gap_y1 + $reach} continue
     if {[holds_a_flop $inst $kept]} break
     if {$gap_y0 > $middle} {
       set to [expr {$gap_y0 - 4 * $row}]
