@@ -640,8 +640,10 @@ The builder's own tree misses both targets on this floorplan, because its
 clusters follow the long narrow sections and its top levels come down the pin
 gap to registers up to 1,400 um away. On that placement the designed
 structure met both and left 0.18 ns more setup slack, so it stays. On the
-final layout of run 16, whose macros moved by up to a site for the review's
-fixes, it gives 3.51 ns and 0.402 ns, just over both targets. ``CLOCK_TREE = builder`` in
+signed-off layout of run 21 it gives 3.49 ns and 0.335 ns: the skew meets its
+target and the insertion is 0.09 ns over. The balance pads every branch to
+the latest one, the 2,160 registers under tap 2, whose tree arrives at 3.31 ns
+after the tree step, so that branch sets the insertion. ``CLOCK_TREE = builder`` in
 ``flow/config.mk`` builds the other one for such a comparison.
 
 The trunk carries no non-default rule: with double spacing its nets detoured
@@ -906,32 +908,40 @@ holds.
 The plan's 39,000 placed cells did not hold at that count. The frozen RTL
 synthesizes to 41,525 cells, of which 11,244 are flip-flops and 159 clock
 gates, mostly in the peak unit, whose per-angle state for two segments is held
-in flip-flops. Placed and routed at 1.59:1 the block has 52,226 cells besides
-macros, fill and taps (run 16, ``make buffer-census``):
+in flip-flops. Placed and routed at 1.59:1 the block has 48,674 cells besides
+macros, fill and taps in the signed-off layout of run 21 (``make
+buffer-census``):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Cells
-   * - from synthesis, after the layout's repair merged or removed 1,330
-     - 40,195
+   * - from synthesis, after the layout's repair removed 278
+     - 41,247
    * - added by the layout
-     - 12,031
+     - 7,427
+   * - of which repeaters under the 0.75 ns slew limit (long nets, image bus,
+       SRAM pins, fan-outs, resets and enables)
+     - about 4,900
    * - of which the clock tree
-     - 1,434
-   * - of which timing repair and the logic it rebuilt
-     - 4,887
-   * - of which the scan-enable and test-mode trees
-     - 1,038
-   * - of which hold buffers
-     - 33
+     - 1,406
+   * - of which port buffers
+     - 400
+   * - of which the ``scan_en`` and ``test_mode`` trees
+     - 397
+   * - of which antenna diodes, 36 of them at SRAM clock pins
+     - 139
 
-We therefore plan the block at about 52,000 placed cells. About 6% over the
-39,000 comes from eight lanes at synthesis, and the rest is what full scan, the
-clock tree and repair add at this clock, which the plan did not count. No
-padding is placed and no function is cut to come nearer. Release 1.0 placed
-52,211 at 1.49:1 (41,241 from synthesis, 10,970 added).
+We therefore plan the block at about 49,000 placed cells. About 6% over the
+39,000 comes from eight lanes at synthesis, and the rest is what full scan,
+the clock tree and the slew limit add at this clock, which the plan did not
+count. Setup repair sizes cells and adds no buffer, and the ``scan_en`` tree is
+built by location (run 21). Releases 1.0 to 1.2 placed about 52,200 cells,
+because repair also buffered paths that had already met. No padding is placed
+and no function is cut to come nearer. Under the library's own 1.5 ns slew
+limit the placement stage would add about 2,500 fewer repeaters, but the
+0.75 ns limit holds every pin, the SRAM pins' stand-in included.
 
 RTL freeze
 ----------

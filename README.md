@@ -29,6 +29,17 @@ commit that records these figures; the commits after f11254d change only
 documents and records. The previous release, 1.1, is commit fdde9c4, and
 release 1.0 is commit 202e967.
 
+**Main after release 1.2.** Release 1.2 (commit 0404418) is the signed-off
+release, and the table below gives its figures. Since then the layout flow on
+main repairs setup by sizing alone, builds the `scan_en` tree by location,
+times the test inputs at the clock edge in its own mode, prices signal wires
+by the routed layer mix and gives the SRAM clock pins antenna diodes (runs/21).
+That removes about 3,400 of the 12,031 cells that the layout added, with
++0.43 ns of setup slack left, but the layouts that main now builds are not
+signed off: the last one misses the slew limit at one SRAM clock pin (see Open
+items). The delay-table work of run 20 is in the RTL bench of both revisions
+and does not depend on the layout.
+
 **RTL freeze.** The base RTL is frozen from commit c2c5f5f on. The ECO
 revision is that RTL with `eco/vfe_eco.patch` applied by make to a copy.
 
@@ -137,17 +148,30 @@ check and both simulation checks, each with its failing case.
   than its four-cycle drain, and it places the clear in the cycle of the
   count by its own timing, shown by the planted faults rather than from the
   ports.
+- Main's layout flow is not signed off. Its layout of commit b8ec7cc gave
+  SIGNOFF PASS on the base from a clean checkout (run 21: 48,674 cells, setup
+  +0.437 ns, hold +0.025 ns, 111.66 mW), but failed the project's floorplan
+  check on one `nand2_1` in an accumulator gap. The fix of commit 0914228
+  gives a new draw of the tree and routes, whose `u_delay_odd` `clk1` reaches
+  0.854 ns of slew against 0.75 (trial K4). Each SRAM's clock buffer serves
+  pins at opposite corners, about 1.1 mm of wire apart, and no repair reaches
+  the trunk nets. Release 1.3 needs that buffer placed or split so that every
+  draw keeps the limit, then a whole sign-off and the release bars of both
+  revisions. The ECO laid on these layouts adds 86 to 179 cells, under the
+  200 allowed.
+- Placed cells are 48,674 in run 21 (52,226 in release 1.2) against the 47,000
+  aimed at and about 39,000 in the requirements. The rest is held by the
+  0.75 ns slew limit (about 4,900 repeaters) and the clock tree (1,406),
+  runs/21 and the specification's Sizing section. The cell area rose by 0.16%
+  and the logic's power by about 0.7 mW, although the total power fell by
+  0.55 mW: sizing now does what buffers did, and the `scan_en` tree's
+  `buf_16` leaves are larger than the repair's small buffers.
 - The channel arithmetic keeps the worst cut of every section 10% under its
-  track bound. The shipped base meets it with 2% to spare in the east section
-  (1,026 nets against 1,045, run 16), but trials of the same arrangement with
-  slightly different gaps reached 1,052 there (runs/16, design review F9):
-  the correlator and peak unit fill that 426 um section, and it is where a
-  later change runs out first.
+  track bound. Release 1.2 meets it with 2% to spare in the east section
+  (1,026 nets against 1,045, run 16, design review F9); main's trial layouts
+  of run 21 give 966 and 970 there.
 - The clock targets derived for the 1.59:1 floorplan are 3.4 ns of insertion
-  and 0.4 ns of sign-off skew. The designed structure met them on the
-  comparison's placement (3.40 and 0.366 ns, against the builder's own tree
-  at 4.08 and 0.755 ns), and on the final base gives 3.51 and 0.402 ns, just
-  over both.
-- Placed cells are 52,226 against about 39,000 in the requirements. The
-  specification's Sizing section corrects the plan to about 52,000 at eight
-  lanes, without padding or cutting function.
+  and 0.4 ns of sign-off skew. Release 1.2 gives 3.51 and 0.402 ns, run 21's
+  signed-off layout 3.49 and 0.335 ns, and trial K4 3.76 and 0.386 ns. The
+  balance pads every branch to the latest one, tap 2's 2,160 registers, so
+  that branch sets the insertion.
