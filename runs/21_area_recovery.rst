@@ -279,7 +279,21 @@ One ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit b8ec7cc
   figures: ... cell_area_um2=6.3864e+05 wire_length_um=3.4359e+06 power_mw=111.66 period_ns=12.12 setup_slack_ns=0.43654 hold_slack_ns=0.025143 ...
   SIGNOFF PASS vfe: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-ECO_RESULT
+The same run laid the ECO revision on that base by its script and signed it
+off::
+
+  ECO: cells added 95 (of which 72 buffers), removed 0, resized 0, moved 0
+  scan flush passed on build/vfe_eco/6_final.def
+  reset check passed
+  SIGNOFF PASS vfe_eco: 31 passed; not applicable: rebuilt, levels, record
+
+Its frozen check found no change of ports, pins, pin order, outline, clock
+tree or met5, and it gives setup +0.411 ns, hold +0.025 ns, 111.72 mW and
+0.86% of static drop. The record run renewed ``runs/signoff.csv`` in that
+clone (base cell area 638,638 um2, wire 3.436 m, ECO 95 cells); the file on
+main keeps release 1.2's figures, since main's flow now builds K4. The
+release bars (``signoff run --release``) were started on that clone after
+this record was written.
 
 The worst setup paths at ss are the correlator's multiply-accumulates from
 ``u_correlator.frame_start[0]`` (+0.436 to +0.451 ns) and the energy sums of

@@ -39,5 +39,5 @@ run,netlist,settings,stage reached,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 16,frozen RTL,arrangement E at 1.59:1 with the review's fixes; designed clock structure; no track kept back by the router,GDS and whole sign-off from a clean checkout: SIGNOFF PASS,+0.858,0.00,+0.040,0,0,637635,2433.4 x 1528.6,16_floorplan_1_6.rst 17_release_1_1.rst
 19,frozen RTL,as 16; release 1.2 bench with throughput bounds and planted faults,GDS and whole sign-off from a clean checkout: SIGNOFF PASS,+0.858,0.00,+0.040,0,0,637635,2433.4 x 1528.6,19_release_1_2.rst
 20,frozen RTL,as 19; steepest table of the record as bench run test=steep (base) and after the crossing script as test=crossing_steep (ECO),RTL bench and faults of both revisions: PASS; no layout run,,,,,,,2433.4 x 1528.6,20_real_lines.rst
-21,frozen RTL,as 20; setup repair by sizing; scan_en tree by location; test inputs at the clock edge in the flow; wire estimates by routed layer mix; SRAM clock pin diodes (trial K3; commit b8ec7cc),GDS and whole sign-off from a clean checkout: SIGNOFF PASS (base),+0.437,0.00,+0.025,0,0,638640,2433.4 x 1528.6,21_area_recovery.rst
+21,frozen RTL,as 20; setup repair by sizing; scan_en tree by location; test inputs at the clock edge in the flow; wire estimates by routed layer mix; SRAM clock pin diodes (trial K3; commit b8ec7cc),GDS and whole sign-off from a clean checkout: SIGNOFF PASS (base 30 and ECO 31),+0.437,0.00,+0.025,0,0,638638,2433.4 x 1528.6,21_area_recovery.rst
 21b,frozen RTL,as 21 with cells near the gaps' mouths moved out (trial K4; commit 0914228),GDS; sign-off slack electrical clocks power antenna only: electrical FAIL (u_delay_odd clk1 slew 0.854 ns),+0.430,0.00,+0.040,0,0,,2433.4 x 1528.6,21_area_recovery.rst

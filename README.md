@@ -34,10 +34,11 @@ release, and the table below gives its figures. Since then the layout flow on
 main repairs setup by sizing alone, builds the `scan_en` tree by location,
 times the test inputs at the clock edge in its own mode, prices signal wires
 by the routed layer mix and gives the SRAM clock pins antenna diodes (runs/21).
-That removes about 3,400 of the 12,031 cells that the layout added, with
-+0.43 ns of setup slack left, but the layouts that main now builds are not
-signed off: the last one misses the slew limit at one SRAM clock pin (see Open
-items). The delay-table work of run 20 is in the RTL bench of both revisions
+Its layout of commit b8ec7cc places 3,552 fewer cells (48,674 against
+52,226) with +0.437 ns of setup slack left, and passed the whole sign-off of
+both revisions from a clean checkout (runs/21). The layout that main now
+builds, after a fix for the project's floorplan check, is not signed off: it
+misses the slew limit at one SRAM clock pin (see Open items). The delay-table work of run 20 is in the RTL bench of both revisions
 and does not depend on the layout.
 
 **RTL freeze.** The base RTL is frozen from commit c2c5f5f on. The ECO
@@ -149,8 +150,9 @@ check and both simulation checks, each with its failing case.
   count by its own timing, shown by the planted faults rather than from the
   ports.
 - Main's layout flow is not signed off. Its layout of commit b8ec7cc gave
-  SIGNOFF PASS on the base from a clean checkout (run 21: 48,674 cells, setup
-  +0.437 ns, hold +0.025 ns, 111.66 mW), but failed the project's floorplan
+  SIGNOFF PASS on both revisions from a clean checkout (run 21: 48,674 cells,
+  setup +0.437 ns, hold +0.025 ns, 111.66 mW; the ECO 95 cells added, none
+  moved, frozen check passed), but failed the project's floorplan
   check on one `nand2_1` in an accumulator gap. The fix of commit 0914228
   gives a new draw of the tree and routes, whose `u_delay_odd` `clk1` reaches
   0.854 ns of slew against 0.75 (trial K4). Each SRAM's clock buffer serves
