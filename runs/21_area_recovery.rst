@@ -288,9 +288,8 @@ off::
   SIGNOFF PASS vfe_eco: 31 passed; not applicable: rebuilt, levels, record
 
 The benches of run 20 took 22.6 s (base, eleven runs) and 36.8 s (ECO, twelve
-runs) of simulation in this run, under the 40 s budget, with a make ci of
-another clone running beside the ECO's; their planted faults were caught (4 of
-4 and 5 of 5). Its frozen check found no change of ports, pins, pin order, outline, clock
+runs) of simulation in this run, under the 40 s budget, and their planted
+faults were caught (4 of 4 and 5 of 5). Its frozen check found no change of ports, pins, pin order, outline, clock
 tree or met5, and it gives setup +0.411 ns, hold +0.025 ns, 111.72 mW and
 0.86% of static drop. The record run renewed ``runs/signoff.csv`` in that
 clone (base cell area 638,638 um2, wire 3.436 m, ECO 95 cells); the file on
