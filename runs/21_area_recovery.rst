@@ -293,9 +293,10 @@ faults were caught (4 of 4 and 5 of 5). Its frozen check found no change of port
 tree or met5, and it gives setup +0.411 ns, hold +0.025 ns, 111.72 mW and
 0.86% of static drop. The record run renewed ``runs/signoff.csv`` in that
 clone (base cell area 638,638 um2, wire 3.436 m, ECO 95 cells); the file on
-main keeps release 1.2's figures, since main's flow now builds K4. The
-release bars (``signoff run --release``) were started on that clone after
-this record was written.
+main keeps release 1.2's figures, since main's flow now builds K4. With the
+release bars, ``signoff run --release`` on the base in that clone gave
+``SIGNOFF PASS vfe: 31 passed``, its record check included. The ECO's release
+run was not made.
 
 The worst setup paths at ss are the correlator's multiply-accumulates from
 ``u_correlator.frame_start[0]`` (+0.436 to +0.451 ns) and the energy sums of

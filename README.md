@@ -152,7 +152,8 @@ check and both simulation checks, each with its failing case.
 - Main's layout flow is not signed off. Its layout of commit b8ec7cc gave
   SIGNOFF PASS on both revisions from a clean checkout (run 21: 48,674 cells,
   setup +0.437 ns, hold +0.025 ns, 111.66 mW; the ECO 95 cells added, none
-  moved, frozen check passed), but failed the project's floorplan
+  moved, frozen check passed; the base also passed the release bars), but
+  failed the project's floorplan
   check on one `nand2_1` in an accumulator gap. The fix of commit 0914228
   gives a new draw of the tree and routes, whose `u_delay_odd` `clk1` reaches
   0.854 ns of slew against 0.75 (trial K4). Each SRAM's clock buffer serves
