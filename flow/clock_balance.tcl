@@ -115,8 +115,9 @@ proc trim_branch {buffer probe goal sizes} {
 }
 
 # A tap buffer keeps a size of 8 or more: with 4, a tap's slew reached 0.66 ns on the final
-# global routes. A macro buffer keeps 16, since its wire runs the macro's length to clk1, and
-# with 8 that pin's slew came to 0.78 ns after extraction.
+# global routes. A macro buffer keeps 16: when one buffer served both clock pins, its wire ran
+# the macro's length to clk1, and with 8 that pin's slew came to 0.78 ns after extraction; each
+# pin now has its own buffer, which may still stand up to 700 um from its pin.
 proc trim_sizes {inst least} {
   set family [regsub {_[0-9]+$} [[$inst getMaster] getName] {}]
   set sizes [lmap cell [get_lib_cells ${family}_*] { get_name $cell }]
@@ -134,6 +135,80 @@ foreach object [concat [$block getInsts] [$block getNets]] {
   $object setDoNotTouch 0
   lappend kept [$object getName]
 }
+
+# The ungated part of a tap tree: the nets that a macro clock buffer may take its clock from.
+proc ungated_nets {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
+      set output [clock_output $inst]
+      if {[lsearch [lmap pin [[$output getNet] getITerms] { [[$pin getInst] getMaster] getType }] BLOCK] < 0} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc hang_macro {block buffer net} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  set box [[[net_driver $net] getInst] getBBox]
+  $buffer setPlacementStatus PLACED
+  $buffer setLocation [$box xMin] [$box yMin]
+  estimate_parasitics -placement
+}
+
+# MACRO BUFFERS OFF THE PORT
+# The macro clock buffers hang on the clock port while the tree is built, so that the builder
+# leaves them out of the tap trees. On the port, their wires across the core slowed the root by
+# some 10 ns, so before any arrival is read each one moves beside the driver of the ungated tree
+# net nearest to its pin, and is hung there; the choice below then aims it.
+proc ungated_tree_nets {block} {
+  set taps [get_nets -quiet clk_tap_*]
+  set roots [expr {[llength $taps] ? $taps : [get_nets -of_objects [get_ports [get_property [get_clocks clk] sources]]]}]
+  set found {}
+  foreach net $roots {
+    foreach net [ungated_nets [sta::sta_to_db_net $net]] {
+      if {[catch {net_driver $net} driver]} continue
+      lappend found [list $net $driver]
+    }
+  }
+  return $found
+}
+set port_net [[$block findBTerm [get_name [lindex [get_property [get_clocks clk] sources] 0]]] getNet]
+set tree_nets [ungated_tree_nets $block]
+foreach iterm [$port_net getITerms] {
+  set buffer [$iterm getInst]
+  if {![string match clk_macro_* [$buffer getName]]} continue
+  set pin [lindex [lmap sink [[[$buffer findITerm X] getNet] getITerms] {
+    if {[[[$sink getInst] getMaster] getType] ne "BLOCK"} continue
+    set sink
+  }] 0]
+  lassign [$pin getAvgXY] ok x y
+  set best ""
+  set best_distance 1e18
+  foreach candidate $tree_nets {
+    lassign $candidate net driver
+    set box [[$driver getInst] getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best
+  set box [[[net_driver $best] getInst] getBBox]
+  $buffer setPlacementStatus PLACED
+  $buffer setLocation [$box xMin] [$box yMin]
+}
+estimate_parasitics -placement
 
 # BRANCH BALANCE
 # The builder balances each tap on its own, and the wide gates a stage ahead of the taps have
@@ -170,33 +245,6 @@ foreach branch $branches {
 # A macro's buffer takes its clock from the ungated part of a tap tree, at the net whose arrival
 # comes nearest below the middle of its pin flops' arrivals, and stands beside that net's
 # driver; pads make up the rest.
-proc ungated_nets {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
-      set output [clock_output $inst]
-      if {[lsearch [lmap pin [[$output getNet] getITerms] { [[$pin getInst] getMaster] getType }] BLOCK] < 0} {
-        lappend nets [$output getNet]
-      }
-    }
-  }
-  return $found
-}
-
-proc hang_macro {block buffer net} {
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
-  set box [[[net_driver $net] getInst] getBBox]
-  $buffer setPlacementStatus PLACED
-  $buffer setLocation [$box xMin] [$box yMin]
-  estimate_parasitics -placement
-}
-
 proc best_candidate {name candidates own_delay goal tolerance} {
   set best ""
   set best_arrival -1
@@ -222,36 +270,50 @@ foreach net $roots {
   }
 }
 
-# The pocket macro's clock pin stands about 460 um above the trunk.
+# The pocket macro's clock pin stands about 460 um above the trunk. Each clock pin has its own
+# buffer, aimed at the middle of the arrivals at its own port's pin flops. A port that the RTL
+# holds deselected (csb1 tied high, as in the accumulators) has no pin flops; its clock pin aims
+# at the macro's.
 set reach [expr {700 * [$block getDbUnitsPerMicron]}]
 foreach macro [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
   set name [get_full_name $macro]
-  set arrivals [lmap flop [pin_flops $macro] { clock_arrival $flop/CLK }]
-  set goal [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
-  set clock_pin [[sta::sta_to_db_inst $macro] findITerm clk0]
-  set buffer [[net_driver [$clock_pin getNet]] getInst]
-  set x [[$clock_pin getBBox] xMin]
-  set y [[$clock_pin getBBox] yMin]
-  set near [lmap candidate $candidates {
-    lassign $candidate net arrival net_x net_y
-    if {abs($net_x - $x) + abs($net_y - $y) > $reach} continue
-    set candidate
-  }]
+  foreach port {0 1} {
+    set flops [pin_flops $macro $port]
+    if {![llength $flops]} { set flops [pin_flops $macro] }
+    if {![llength $flops]} { error "clock balance: no pin flops found at $name" }
+    set arrivals [lmap flop $flops { clock_arrival $flop/CLK }]
+    set goal [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+    set clock_pin [[sta::sta_to_db_inst $macro] findITerm clk$port]
+    set buffer [[net_driver [$clock_pin getNet]] getInst]
+    set x [[$clock_pin getBBox] xMin]
+    set y [[$clock_pin getBBox] yMin]
 
-  # The buffer's own delay depends on where it stands, so the choice is made twice.
-  foreach pass {first second} {
-    set own_delay [expr {[late_rise $clock_pin] - [late_rise [$buffer findITerm A]]}]
-    hang_macro $block $buffer [best_candidate $name $near $own_delay $goal $tolerance]
+    # The buffer's own delay depends on where it stands, so the choice is made twice. A port 1
+    # pin at a macro's far corner can have no net early enough within the reach; the reach then
+    # grows by 300 um at a time.
+    foreach pass {first second} {
+      set own_delay [expr {[late_rise $clock_pin] - [late_rise [$buffer findITerm A]]}]
+      set net ""
+      for {set limit $reach} {$net eq ""} {incr limit [expr {300 * [$block getDbUnitsPerMicron]}]} {
+        set near [lmap candidate $candidates {
+          lassign $candidate net arrival net_x net_y
+          if {abs($net_x - $x) + abs($net_y - $y) > $limit} continue
+          set candidate
+        }]
+        set net ""
+        if {[catch {best_candidate $name/clk$port $near $own_delay $goal $tolerance} net]} {
+          if {[llength $near] == [llength $candidates]} { error $net }
+          set net ""
+        }
+      }
+      hang_macro $block $buffer $net
+    }
+    lappend pads $buffer {*}[pad_branch $block [$buffer findITerm A] $clock_pin $goal $delay_cells $tolerance]
+    trim_branch $buffer $clock_pin $goal [trim_sizes $buffer 16]
+    puts [format "Clock balance: %-24s clk%d %3d pin flops %.3f to %.3f ns, clock pin %.3f ns from %s" \
+      $name $port [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [clock_arrival $name/clk$port] [[[$buffer findITerm A] getNet] getName]]
   }
-
-  # The port 1 pin at the far end of the macro comes later, so port 0 aims half that early.
-  set spread [expr {[late_rise [[sta::sta_to_db_inst $macro] findITerm clk1]] - [late_rise $clock_pin]}]
-  set goal [expr {$goal - $spread / 2}]
-  lappend pads $buffer {*}[pad_branch $block [$buffer findITerm A] $clock_pin $goal $delay_cells $tolerance]
-  trim_branch $buffer $clock_pin $goal [trim_sizes $buffer 16]
-  puts [format "Clock balance: %-24s %3d pin flops %.3f to %.3f ns, clock pin %.3f ns from %s" \
-    $name [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-    [clock_arrival $name/clk0] [[[$buffer findITerm A] getNet] getName]]
 }
 
 # LEGALIZE

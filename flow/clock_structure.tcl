@@ -36,6 +36,22 @@ proc move_sink {iterm net} {
   $iterm connect $net
 }
 
+# One buffer for each macro clock pin, placed at the pin, so that no buffer's wire runs the
+# macro's length: an SRAM's port 0 and port 1 clock pins stand at opposite corners, and with one
+# buffer for both, the wire to clk1 gave 0.854 ns of slew at the slow corner (0.75 allowed).
+# Returns the buffers and their output nets; the caller gives each buffer's input net.
+proc macro_pin_buffer {block iterm input} {
+  set macro [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  lassign [box_um $block [$iterm getBBox]] lx ly ux uy
+  set wrapper [lindex [split [$macro getName] "./"] 0]
+  set net [clock_net $block clk_macro_${wrapper}_$pin]
+  move_sink $iterm $net
+  set buffer [clock_buffer $block clk_macro_${wrapper}_$pin sky130_fd_sc_hd__clkbuf_16 \
+    [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}] $input $net]
+  list $buffer $net
+}
+
 proc drives_clock {inst} {
   set outputs [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"]
   expr {1 in [lmap pin $outputs { sta::is_clock $pin }]}
@@ -71,18 +87,11 @@ puts "Clock structure: [$port_net getName] has [llength $gates] clock gates, [ll
 # the port, and only the macro clock pins get the buffers below, hung on the built tree by the
 # balance after it.
 if {$::env(CLOCK_TREE) eq "builder"} {
-  set macro_cell sky130_fd_sc_hd__clkbuf_16
   set trunk {}
   set trunk_nets {}
-  foreach macro [lsort -unique [lmap iterm $macro_pins { $iterm getInst }]] {
-    set port_zero [$macro findITerm clk0]
-    lassign [box_um $block [$port_zero getBBox]] lx ly ux uy
-    set wrapper [lindex [split [$macro getName] "./"] 0]
-    set net [clock_net $block clk_macro_$wrapper]
-    foreach iterm $macro_pins {
-      if {[$iterm getInst] eq $macro} { move_sink $iterm $net }
-    }
-    lappend trunk [clock_buffer $block clk_macro_$wrapper $macro_cell [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}] $port_net $net]
+  foreach iterm $macro_pins {
+    lassign [macro_pin_buffer $block $iterm $port_net] buffer net
+    lappend trunk $buffer
     lappend trunk_nets $net
   }
   detailed_placement
@@ -224,23 +233,17 @@ foreach iterm $registers {
 }
 
 # MACRO CLOCK PINS
-# Each macro gets one buffer at its port 0 clock pin for both clock pins. It hangs on the
-# nearest tap until the tree is built; the hook after the tree moves its input to a net whose
-# arrival matches the flops at the macro pins.
-set macro_cell sky130_fd_sc_hd__clkbuf_16
-foreach macro [lsort -unique [lmap iterm $macro_pins { $iterm getInst }]] {
-  set port_zero [$macro findITerm clk0]
-  lassign [box_um $block [$port_zero getBBox]] lx ly ux uy
-  set x [expr {($lx + $ux) / 2}]
-  set y [expr {($ly + $uy) / 2}]
-  set wrapper [lindex [split [$macro getName] "./"] 0]
-  set net [clock_net $block clk_macro_$wrapper]
-  foreach iterm $macro_pins {
-    if {[$iterm getInst] eq $macro} { move_sink $iterm $net }
-  }
-  lappend trunk [clock_buffer $block clk_macro_$wrapper $macro_cell $x $y [nearest_tap $taps $x $y] $net]
+# Each macro clock pin gets a buffer of its own at the pin. It hangs on the clock port, which the
+# builder does not build, until the tree is built; the hook after the tree moves its input to a
+# net whose arrival matches the flops at that port's pins. Hung on the nearest tap instead, the
+# buffers were sinks of the tap trees, which the builder built out towards the macro pins and
+# balanced with them, and which lost those sinks after the tree.
+foreach iterm $macro_pins {
+  lassign [macro_pin_buffer $block $iterm $port_net] buffer net
+  lappend trunk $buffer
   lappend trunk_nets $net
 }
+lappend trunk_nets $port_net
 
 # LEGALIZE
 detailed_placement

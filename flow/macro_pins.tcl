@@ -58,12 +58,16 @@ proc net_flops {net upstream} {
   return $flops
 }
 
-proc pin_flops {macro} {
+# With a port number (0 or 1), only the pins of that port count: the SRAMs name every pin with
+# its port's number after the pin's own name (addr0, dout1).
+proc pin_flops {macro {port ""}} {
   set flops {}
   set inst [sta::sta_to_db_inst $macro]
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
-    if {[string match clk* [[$iterm getMTerm] getName]]} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[string match clk* $pin]} continue
+    if {$port ne "" && (![regexp {^[a-z_]+([0-9])} $pin -> number] || $number ne $port)} continue
     lappend flops {*}[net_flops [$iterm getNet] [expr {![$iterm isOutputSignal]}]]
   }
   lsort -unique $flops
