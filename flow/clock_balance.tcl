@@ -211,19 +211,22 @@ foreach iterm [$port_net getITerms] {
 estimate_parasitics -placement
 
 # BRANCH BALANCE
-# The builder balances each tap on its own, and the wide gates a stage ahead of the taps have
-# none. Every branch on the nets that feed the taps, a tap buffer or a gate, is brought to the
-# latest one by pads in front of it.
+# The builder balances each tap on its own, and the gates on the arms and the gate feeds have
+# none. Every branch on the nets that feed the taps and on the gate feeds, a tap buffer or a
+# gate, is brought to the latest one by pads in front of it.
 set feeds {}
 set taps [get_nets -quiet clk_tap_*]
 foreach tap $taps {
   set buffer [[net_driver [sta::sta_to_db_net $tap]] getInst]
   lappend feeds [[$buffer findITerm A] getNet]
 }
+foreach feed [get_cells -quiet clk_gfeed_*] {
+  lappend feeds [[clock_output [sta::sta_to_db_inst $feed]] getNet]
+}
 set branches {}
 foreach feed [lsort -unique $feeds] {
   foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal]} continue
+    if {[$iterm isOutputSignal] || [string match clk_gfeed_* [[$iterm getInst] getName]]} continue
     set registers [branch_registers [[clock_output [$iterm getInst]] getNet]]
     if {[llength $registers]} { lappend branches [list $iterm $registers [mean_late_rise $registers]] }
   }

@@ -193,7 +193,23 @@ proc inst_center {block inst} {
 # CLOCK GATES
 # Each gate moves to the centroid of its registers. A gate whose registers span more than two
 # tap slices needs the deepest tree behind it, so it takes the net that feeds its nearest tap, a
-# stage ahead of the taps; every other gate takes the tap nearest to it.
+# stage ahead of the taps. A gate that spans more than one slice takes a gate feed: a buffer
+# beside its nearest tap, on the same arm, that drives such gates alone, so that they get the
+# clock at the taps' stage without the builder's levels. Under the taps, the builder brought
+# the free registers of tap 0 to the time of its window slot gates' trees, which set the
+# insertion (trial K6); on the arms, the 66 gates' wires slowed the arms' edges to 0.76 ns at
+# the gates (trial K8). Every other gate takes the tap nearest to it.
+proc gate_feed {block taps tap} {
+  upvar 1 trunk trunk trunk_nets trunk_nets
+  lassign [lsearch -inline -index 0 $taps $tap] net x y arm
+  set name [regsub {^clk_tap_} [$net getName] clk_gfeed_]
+  set feed [$block findNet $name]
+  if {$feed ne "NULL"} { return $feed }
+  set feed [clock_net $block $name]
+  lappend trunk [clock_buffer $block $name sky130_fd_sc_hd__clkbuf_16 $x $y $arm $feed]
+  lappend trunk_nets $feed
+  return $feed
+}
 set gated_nets {}
 foreach iterm $gates {
   set gate [$iterm getInst]
@@ -215,12 +231,16 @@ foreach iterm $gates {
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   place_center $block $gate $x $y
-  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > 2 * $slice} {
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  if {$span > $slice} {
     set tap [nearest_tap $taps $x $y]
-    set feed [lindex [lsearch -inline -index 0 $taps $tap] 3]
+    if {$span > 2 * $slice} {
+      set feed [lindex [lsearch -inline -index 0 $taps $tap] 3]
+    } else {
+      set feed [gate_feed $block $taps $tap]
+    }
     move_sink $iterm $feed
-    puts [format "Clock structure: %s spans %.0f um and takes %s" [$gate getName] \
-      [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [$feed getName]]
+    puts [format "Clock structure: %s spans %.0f um and takes %s" [$gate getName] $span [$feed getName]]
   } else {
     move_sink $iterm [nearest_tap $taps $x $y]
   }
