@@ -13,7 +13,9 @@
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diode_area 0.4347
-set report $::env(REPORTS_DIR)/clock_pin_antennas.rpt
+# The report's variable has a name of its own: the route repair script, sourced below, sets
+# 'report' to the router's DRC report, which the check then overwrote (run 22).
+set pin_antenna_report $::env(REPORTS_DIR)/clock_pin_antennas.rpt
 set ::clock_pin_check [file join [file dirname [info script]] clock_pin_antennas.tcl]
 
 # Each pin's worst side-area entry: its ratio, the rule's limit for it and its net. Any other
@@ -91,7 +93,7 @@ proc diode_count {ratio required diode_area} {
 
 set added 0
 for {set diode_round 1} {1} {incr diode_round} {
-  set ratios [checked_ratios $block $report]
+  set ratios [checked_ratios $block $pin_antenna_report]
   set round_added 0
   global_route -start_incremental
   foreach inst [$block getInsts] {
