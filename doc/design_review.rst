@@ -237,12 +237,14 @@ was seen to fail on a planted fault (the sign-off's fault table).
        the trials reached 1,052 nets against the 1,046 line, and the shipped
        layout leaves 27 nets. The ECO changes logic beside the accumulators
        under that section.
-     - Listed as open in the README: the east section is where a later
-       change runs out first. A taller section (440 um) costs area that the
-       45% utilization and the area goal do not leave, and a change of the
-       peak unit's bank multiplexer is an RTL change. The ECO revision's cuts
-       are counted too.
-     - runs/16; ``make channel-cuts`` on both revisions.
+     - Listed as open in the README until release 1.3: the east section is
+       where a later change runs out first. A taller section (440 um) costs
+       area that the 45% utilization and the area goal do not leave, and a
+       change of the peak unit's bank multiplexer is an RTL change. With
+       fewer added cells, run 21's trials gave 966 and 970 nets there and
+       release 1.3 gives 985 (west section 963), under the line in every
+       section.
+     - runs/16, runs/21, runs/22; ``make channel-cuts``.
    * - F10
      - minor
      - One south gap was 14.7 um, under its two halos, because the left-edge

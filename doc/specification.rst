@@ -584,16 +584,26 @@ clock port, the gates, the registers and the macros by query:
   of both macro rows over the whole width.
 - Eight ``clkbuf_16`` taps stand at the middles of eight equal slices of the
   core's width, fed in pairs by arm buffers at the foot of the entry.
-- Each clock gate is moved to the centroid of its registers and fed from the
-  nearest tap. A gate whose registers span more than two slices is fed one
-  stage ahead of the taps. Free registers hang on the nearest tap.
-- Each SRAM gets one ``clkbuf_16`` for both clock pins.
+- Each clock gate is moved to the centroid of its registers. A gate whose
+  registers span more than two slices is fed one stage ahead of the taps, from
+  the arm. A gate that spans more than one slice is fed by a gate feed, a
+  ``clkbuf_16`` beside its nearest tap on the same arm that drives such gates
+  alone, so that it gets the clock at the taps' stage without the builder's
+  levels (run 22). Every other gate, and every free register, hangs on the
+  nearest tap.
+- Each SRAM clock pin gets a ``clkbuf_16`` of its own. The two pins of an SRAM
+  stand at opposite corners, and one buffer for both left 0.854 ns of slew at
+  ``u_delay_odd`` ``clk1`` in a trial (run 22). While the tree is built these
+  buffers hang on the clock port, which the builder does not build, so that
+  the tap trees are built for registers and gates alone.
 - The tree builder builds the tree behind every gate first, then below the
   taps (``-clk_nets``). ``ring_clk`` gets the builder's own tree.
 - After the tree ``flow/clock_balance.tcl`` pads each branch of a tap with
   clock delay cells to the latest branch's mean arrival, and hangs each macro
-  buffer on the tree net whose arrival is nearest below the middle of its pin
-  flops' arrivals.
+  buffer on the tree net whose arrival is nearest below the middle of the
+  arrivals at its port's pin flops (the whole macro's, where the RTL holds the
+  port deselected), within 700 um of the pin or, failing that, the nearest
+  such net further out.
 
 The targets follow from the floorplan. The clock pin stands over the pin gap
 about 850 um above the trunk line, which runs in the middle of the 343 um
@@ -640,10 +650,14 @@ The builder's own tree misses both targets on this floorplan, because its
 clusters follow the long narrow sections and its top levels come down the pin
 gap to registers up to 1,400 um away. On that placement the designed
 structure met both and left 0.18 ns more setup slack, so it stays. On the
-signed-off layout of run 21 it gives 3.49 ns and 0.335 ns: the skew meets its
-target and the insertion is 0.09 ns over. The balance pads every branch to
-the latest one, the 2,160 registers under tap 2, whose tree arrives at 3.31 ns
-after the tree step, so that branch sets the insertion. ``CLOCK_TREE = builder`` in
+signed-off layout of run 22 it gives 3.46 ns and 0.365 ns: the skew meets its
+target and the insertion is 0.06 ns over. The builder builds the trees behind
+the gates first, 0.33 to 1.35 ns deep where a gate's registers are spread,
+and brings each tap's free registers to the time of its gated branches; the
+balance then pads every branch to the latest one. Feeding the gates that span
+one to two slices from gate feeds took the latest branch from 3.44 to 3.25 ns
+at the tree step (run 22); the latest is now a window slot gate, whose 64
+registers sit about 1 ns below it. ``CLOCK_TREE = builder`` in
 ``flow/config.mk`` builds the other one for such a comparison.
 
 The trunk carries no non-default rule: with double spacing its nets detoured
@@ -908,8 +922,8 @@ holds.
 The plan's 39,000 placed cells did not hold at that count. The frozen RTL
 synthesizes to 41,525 cells, of which 11,244 are flip-flops and 159 clock
 gates, mostly in the peak unit, whose per-angle state for two segments is held
-in flip-flops. Placed and routed at 1.59:1 the block has 48,674 cells besides
-macros, fill and taps in the signed-off layout of run 21 (``make
+in flip-flops. Placed and routed at 1.59:1 the block has 48,794 cells besides
+macros, fill and taps in the signed-off layout of run 22 (``make
 buffer-census``):
 
 .. list-table::
@@ -920,24 +934,24 @@ buffer-census``):
    * - from synthesis, after the layout's repair removed 278
      - 41,247
    * - added by the layout
-     - 7,427
+     - 7,547
    * - of which repeaters under the 0.75 ns slew limit (long nets, image bus,
        SRAM pins, fan-outs, resets and enables)
-     - about 4,900
+     - about 5,000
    * - of which the clock tree
-     - 1,406
+     - 1,341
    * - of which port buffers
      - 400
    * - of which the ``scan_en`` and ``test_mode`` trees
-     - 397
-   * - of which antenna diodes, 36 of them at SRAM clock pins
-     - 139
+     - 402
+   * - of which antenna diodes, 66 of them at SRAM clock pins
+     - 165
 
 We therefore plan the block at about 49,000 placed cells. About 6% over the
 39,000 comes from eight lanes at synthesis, and the rest is what full scan,
 the clock tree and the slew limit add at this clock, which the plan did not
 count. Setup repair sizes cells and adds no buffer, and the ``scan_en`` tree is
-built by location (run 21). Releases 1.0 to 1.2 placed about 52,200 cells,
+built by location (runs 21 and 22). Releases 1.0 to 1.2 placed about 52,200 cells,
 because repair also buffered paths that had already met. No padding is placed
 and no function is cut to come nearer. Under the library's own 1.5 ns slew
 limit the placement stage would add about 2,500 fewer repeaters, but the

@@ -41,3 +41,8 @@ run,netlist,settings,stage reached,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 20,frozen RTL,as 19; steepest table of the record as bench run test=steep (base) and after the crossing script as test=crossing_steep (ECO),RTL bench and faults of both revisions: PASS; no layout run,,,,,,,2433.4 x 1528.6,20_real_lines.rst
 21,frozen RTL,as 20; setup repair by sizing; scan_en tree by location; test inputs at the clock edge in the flow; wire estimates by routed layer mix; SRAM clock pin diodes (trial K3; commit b8ec7cc),GDS and whole sign-off from a clean checkout: SIGNOFF PASS (base 30 and ECO 31),+0.437,0.00,+0.025,0,0,638638,2433.4 x 1528.6,21_area_recovery.rst
 21b,frozen RTL,as 21 with cells near the gaps' mouths moved out (trial K4; commit 0914228),GDS; sign-off slack electrical clocks power antenna only: electrical FAIL (u_delay_odd clk1 slew 0.854 ns),+0.430,0.00,+0.040,0,0,,2433.4 x 1528.6,21_area_recovery.rst
+22a,frozen RTL,as 21b with a buffer per SRAM clock pin hung on the nearest tap while the tree is built (trial K5),GDS; sign-off slack electrical clocks power antenna only: antenna FAIL (u_acc1 clk0 side ratio 2556 against 400 in the sign-off's check),+0.419,0.00,+0.016,0,0,,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst
+22b,frozen RTL,as 22a with the SRAM clock buffers on the clock port while the tree is built and diodes by the sign-off's antenna check (trial K6; commit aebb9fb),GDS and whole sign-off from a clean checkout: SIGNOFF PASS (base 30 and ECO 31),+0.317,0.00,+0.025,0,0,639330,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst
+22c,frozen RTL,as 22b with the wide clock gates on a second buffer beside each arm (trial K7),GDS; sign-off slack electrical clocks power antenna only: PASS (clock 3.581 and 0.467 ns; not kept),+0.387,0.00,+0.028,0,0,,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst
+22d,frozen RTL,as 22b with clock gates of more than one slice on the arms (trial K8),routing: slew ECO stopped (27 pins at up to 0.76 ns on the arm nets),,,,,,,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst
+22,frozen RTL,as 22b with clock gates of one to two slices on gate feeds (trial K9; commit 3b72dec),GDS and whole sign-off from a clean checkout: SIGNOFF PASS (base 30 and ECO 31),+0.358,0.00,+0.034,0,0,637120,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst
