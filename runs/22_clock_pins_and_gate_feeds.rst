@@ -351,7 +351,12 @@ clock 3.466 and 0.369 ns, 112.00 mW, 99.9% of lines and 98.5% of branches,
 28 of 30 and 20 of 20 mutants, and five of five planted faults; its frozen
 check found no change of ports, pins, pin order, outline, clock tree or met5.
 The record run renewed ``runs/signoff.csv``, which is committed from that
-clone.
+clone. With the release bars, in the same clone::
+
+  signoff run signoff/vfe.toml --release      ...  PASS  record  18 of 18 items passed
+                                                   SIGNOFF PASS vfe: 31 passed; not applicable: frozen, rebuilt, levels
+  signoff run signoff/vfe_eco.toml --release  ...  PASS  record  19 of 19 items passed
+                                                   SIGNOFF PASS vfe_eco: 32 passed; not applicable: rebuilt, levels
 
 After this run the diode step's report was found to share its variable with
 the route repair script, so that from the second round on the router's DRC

@@ -12,74 +12,64 @@ sequence.
 
 ![Routed layout of the base revision (make picture): the four 512x32 in the north band, the accumulators in the south band, the straight channel between them and the pocket under u_acc0 between the sample store's read ports. Cells are coloured by unit; grey cells are synthesis logic without a unit name, black cells were added by the layout.](doc/layout.png)
 
-**Release 1.2.** This release closes the verification gaps of release 1.1.
-The throughput is derived from the RTL's schedule and asserted in every
-streaming run, the beamformer's late seed read is caught, the peak unit's
-clock gates are checked against their stated load cycles, and the ECO
-revision is checked cycle by cycle against the base, at a clear in the cycle
-of a void and for a void's timing (design review V1 to V4 and E6 to E8,
-runs/18). Each new check fails on a planted fault of the sign-off's fault
-table. The RTL and both layouts are those of release 1.1, at a 1.59:1 outline
-of 2,433.40 x 1,528.64 um. One `make signoff` on a clean checkout of commit
-f11254d rebuilt both, with final DEFs byte for byte those of release 1.1, and
-gave SIGNOFF PASS on each (runs/19): base 30 checks passed, ECO 31 with its
-frozen check. With the release bars (`signoff run --release`) each gives
-SIGNOFF PASS, its record check included (base 31 passed, ECO 32). Release 1.2 is the
-commit that records these figures; the commits after f11254d change only
-documents and records. The previous release, 1.1, is commit fdde9c4, and
-release 1.0 is commit 202e967.
-
-**Main after release 1.2.** Release 1.2 (commit 0404418) is the signed-off
-release, and the table below gives its figures. Since then the layout flow on
-main repairs setup by sizing alone, builds the `scan_en` tree by location,
-times the test inputs at the clock edge in its own mode, prices signal wires
-by the routed layer mix and gives the SRAM clock pins antenna diodes (runs/21).
-Its layout of commit b8ec7cc places 3,552 fewer cells (48,674 against
-52,226) with +0.437 ns of setup slack left, and passed the whole sign-off of
-both revisions from a clean checkout (runs/21). The layout that main now
-builds, after a fix for the project's floorplan check, is not signed off: it
-misses the slew limit at one SRAM clock pin (see Open items). The delay-table work of run 20 is in the RTL bench of both revisions
-and does not depend on the layout.
+**Release 1.3.** This release recovers the cells, area and power that the
+layout of release 1.2 added without need, and signs both revisions off again
+on the frozen RTL and outline (runs/21, runs/22). Setup repair sizes cells and
+adds no buffer, the `scan_en` tree is built by location, the flow times the
+test inputs at the clock edge and prices wires by the routed layer mix, each
+SRAM clock pin has a buffer of its own, clock gates that span more than one
+tap slice are fed from gate feeds beside their taps, and antenna diodes follow
+the sign-off's own antenna check. The base places 48,794 cells (52,226 in
+release 1.2), with 637,120 um2 of cells (637,635), 111.9 mW (112.2), clock
+skew 0.365 ns (0.402) and +0.358 ns of setup slack left. One `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit 3b72dec rebuilt both
+revisions and gave SIGNOFF PASS on each (run 22): base 30 checks passed, ECO
+31 with its frozen check. With the release bars (`signoff run --release`)
+each gives SIGNOFF PASS, its record check included (base 31 passed, ECO 32). Release 1.3
+is the commit that records these figures; the commits after 3b72dec change
+documents, records and one report's file name in the flow, whose rerun gave a
+routed database byte for byte the same. The previous release, 1.2, is commit
+0404418; release 1.1 is fdde9c4 and release 1.0 is 202e967.
 
 **RTL freeze.** The base RTL is frozen from commit c2c5f5f on. The ECO
 revision is that RTL with `eco/vfe_eco.patch` applied by make to a copy.
 
 ## Targets and results
 
-Figures come from the whole sign-off of each revision in that clean run,
-recorded in `runs/signoff.csv`, and the project's own scripts on the same
-builds. The SRAMs have typical-corner Liberty views only, so every figure
+Figures come from the whole sign-off of each revision in the clean run of
+release 1.3 (run 22), recorded in `runs/signoff.csv`, and the project's own
+scripts on the same builds. The SRAMs have typical-corner Liberty views only, so every figure
 marked (est.) rests on them and is an estimate.
 
-| Target | Specification | Base revision (runs 16, 19) | ECO revision (runs 17, 19) | Source |
+| Target | Specification | Base revision (run 22) | ECO revision (run 22) | Source |
 |---|---|---|---|---|
 | Emission time, sustained workload | at most 8,700 cycles | 8,192 cycles | 8,192 cycles | sign-off `bench`, `test=workload` |
 | Emission time, steepest line in the record | at most 8,700 cycles | 8,544 cycles and waits of 22 (W 263; at most 8,560 for any line in the record); 16,392 and 271 at `DELAY_STEP` 0xFFFF, which describes no line (integration rule) | same (`test=crossing_steep`) | bench `test=steep`, `test=edges`, specification's Throughput, run 20 |
-| Main clock at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | 12.12 ns | setup slack +0.858 ns | setup slack +0.858 ns | sign-off `slack`, extracted |
-| Hold at ff, 50 ps uncertainty | no negative slack | +0.040 ns, both modes | +0.039 ns, both modes | sign-off `slack` |
-| SRAM paths (est.) | no negative slack | setup +3.042 ns at ss (SRAM to flop), hold +0.094 ns at ff (flop to SRAM) | setup +3.052 ns at ss (SRAM to flop), hold +0.094 ns at ff (flop to SRAM) | `make timing-record` |
+| Main clock at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | 12.12 ns | setup slack +0.358 ns | setup slack +0.362 ns | sign-off `slack`, extracted |
+| Hold at ff, 50 ps uncertainty | no negative slack | +0.034 ns, both modes | +0.034 ns, both modes | sign-off `slack` |
+| SRAM paths (est.) | no negative slack | setup +1.917 ns at ss (SRAM to flop), hold +0.067 ns at ff (flop to SRAM) | setup +1.914 ns at ss (SRAM to flop), hold +0.068 ns at ff (flop to SRAM) | `make timing-record` |
 | Ring clock | 40 ns, asynchronous | met in both modes; crossings listed | same | sign-off `slack`, `crossings` |
-| Shift mode | 40 ns on both clocks | setup +2.565 ns at ss | setup +2.548 ns at ss | sign-off `slack` |
+| Shift mode | 40 ns on both clocks | setup +0.573 ns at ss | setup +0.436 ns at ss | sign-off `slack` |
 | Outline | about 1.6:1, long side west to east | 2,433.40 x 1,528.64 um, 1.59:1 | same, frozen | sign-off `placement`, `frozen` |
 | Die area | at most 3,720,000 um2 | 3,719,793 um2 | same | sign-off `goals` |
 | Starting utilization | 45% | 45.0% | 45.0% | `make floorplan-check` |
-| Channel | worst cut 10% under its track bound | 1,026 nets against 1,045 in the east section (426 um) | 1,026 | `make channel-cuts`, runs/16 |
-| Global route | no overflow | no overflow | incremental route of 44 cells | flow log, runs/16 |
-| Routing | met1 to met4; met5 for power | no router violation, DRC and LVS clean, 3.32 m of signal wire | no router violation, DRC and LVS clean, 3.33 m; 619 nets routed again | sign-off `routing`, `drc`, `lvs` |
-| Clock | designed structure, built tree; 3.4 ns insertion and 0.4 ns skew at ss | latency 3.51 ns, skew 0.402 ns (open), port registers within 0.140 ns of the mean; `clk` insertion 3.07 to 3.76 ns and SRAM clock pins within 0.246 ns of their pin flops (est.) | frozen; two sinks added | sign-off `clocks`, `make layout-figures` |
+| Channel | worst cut 10% under its track bound | 985 nets against 1,045 in the east section (426 um), 963 in the west one | not counted on the ECO | `make channel-cuts`, run 22 |
+| Global route | no overflow | no overflow | incremental route of the 74 added cells | flow log, run 22 |
+| Routing | met1 to met4; met5 for power | no router violation, DRC and LVS clean, 3.42 m of signal wire | no router violation, DRC and LVS clean, 3.43 m; 1,348 nets routed again | sign-off `routing`, `drc`, `lvs` |
+| Clock | designed structure, built tree; 3.4 ns insertion and 0.4 ns skew at ss | latency 3.46 ns (open), skew 0.365 ns, port registers within 0.185 ns of the mean; `clk` insertion 3.03 to 3.66 ns and SRAM clock pins within 0.246 ns of their port's pin flops (est.) | frozen; two sinks added; latency 3.47 ns, skew 0.369 ns | sign-off `clocks`, `make layout-figures` |
 | Static IR drop | at most 3% per rail, 4 mW a macro | 0.86% (15.5 mV) | 0.86% (15.5 mV) | sign-off `ir` |
-| Power, sustained workload | reported | 112.2 mW, of which macros 77.4 mW (est.) and clock 11.2 mW | 112.2 mW | sign-off `power` |
-| Cells | about 39,000 placed; about 52,000 in the specification's Sizing | 52,226 placed (40,195 from synthesis, 12,031 added, 33 of them hold buffers) | 52,270 placed | sign-off `placement`, `make buffer-census` |
-| ECO size | under 60 gates and two flip-flops; at most 200 cells added or moved | | 11 gates and 2 flip-flops by synthesis; 43 cells added and none moved by the sign-off's count (44 by the script's, with its antenna diode) | `make eco-count`, sign-off `frozen`, `goals` |
+| Power, sustained workload | reported | 111.9 mW, of which macros 77.4 mW (est.) and clock 10.9 mW (release 1.2: 112.2 and 11.2) | 112.0 mW | sign-off `power` |
+| Cells | about 39,000 placed; about 49,000 in the specification's Sizing | 48,794 placed (41,247 from synthesis, 7,547 added, 32 of them hold buffers); cell area 637,120 um2 (release 1.2: 52,226 and 637,635 um2) | 48,869 placed | sign-off `placement`, `make buffer-census` |
+| ECO size | under 60 gates and two flip-flops; at most 200 cells added or moved | | 11 gates and 2 flip-flops by synthesis; 74 cells added and none moved by the sign-off's count (75 by the script's, with its antenna diode) | `make eco-count`, sign-off `frozen`, `goals` |
 | ECO equivalence | ECO netlist equals the patched RTL | | proved | `make eco-equivalence`, sign-off `equiv`, `rtl` |
 | Frozen design | macros, pins, outline, power grid, clock tree | | unchanged; supply wiring on met1 to met5 unchanged | sign-off `frozen`, `make eco-grid-check` |
-| Scan | full scan, eight chains | 7 x 1,524 on `clk`, 1 x 576 on `ring_clk`; flush passes | chains 1 and 2 at 1,525; flush passes | `make scan-flush`, `make eco-scan-flush` |
+| Scan | full scan, eight chains | 7 x 1,524 on `clk`, 1 x 576 on `ring_clk`; flush passes | chain 2 at 1,526; flush passes | `make scan-flush`, `make eco-scan-flush` |
 | Reset | no control output unknown after reset | passes on the RTL and the final netlist | passes on the final netlist | `make reset-x` |
 | Coverage | 90% lines and branches | 99.7% lines, 98.3% branches | 99.9% lines, 98.5% branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
 | Clock gating | every gate opens only in its load cycles | 68 of 159 gates checked, no miss | base RTL only | `make clock-gate-check` |
-| ECO equal to base with the flag low | every output port in every cycle | | 1,109,790 `clk` and 336,259 `ring_clk` cycles equal over eleven runs (run 20) | `make eco-cycle-equal` |
-| Planted faults | each project check fails on its fault | 3 of 3 caught | 4 of 4 caught | sign-off `faults` |
+| ECO equal to base with the flag low | every output port in every cycle | | 1,109,790 `clk` and 336,259 `ring_clk` cycles equal over eleven runs (runs 20 and 22) | `make eco-cycle-equal` |
+| Planted faults | each project check fails on its fault | 4 of 4 caught | 5 of 5 caught | sign-off `faults` |
 | Equivalence | netlists equal the RTL | proved | proved | `make equivalence`, sign-off `equiv`, `rtl` |
 
 ## Layout of the repository
@@ -149,32 +139,22 @@ check and both simulation checks, each with its failing case.
   than its four-cycle drain, and it places the clear in the cycle of the
   count by its own timing, shown by the planted faults rather than from the
   ports.
-- Main's layout flow is not signed off. Its layout of commit b8ec7cc gave
-  SIGNOFF PASS on both revisions from a clean checkout (run 21: 48,674 cells,
-  setup +0.437 ns, hold +0.025 ns, 111.66 mW; the ECO 95 cells added, none
-  moved, frozen check passed; the base also passed the release bars), but
-  failed the project's floorplan
-  check on one `nand2_1` in an accumulator gap. The fix of commit 0914228
-  gives a new draw of the tree and routes, whose `u_delay_odd` `clk1` reaches
-  0.854 ns of slew against 0.75 (trial K4). Each SRAM's clock buffer serves
-  pins at opposite corners, about 1.1 mm of wire apart, and no repair reaches
-  the trunk nets. Release 1.3 needs that buffer placed or split so that every
-  draw keeps the limit, then a whole sign-off and the release bars of both
-  revisions. The ECO laid on these layouts adds 86 to 179 cells, under the
-  200 allowed.
-- Placed cells are 48,674 in run 21 (52,226 in release 1.2) against the 47,000
-  aimed at and about 39,000 in the requirements. The rest is held by the
-  0.75 ns slew limit (about 4,900 repeaters) and the clock tree (1,406),
-  runs/21 and the specification's Sizing section. The cell area rose by 0.16%
-  and the logic's power by about 0.7 mW, although the total power fell by
-  0.55 mW: sizing now does what buffers did, and the `scan_en` tree's
-  `buf_16` leaves are larger than the repair's small buffers.
-- The channel arithmetic keeps the worst cut of every section 10% under its
-  track bound. Release 1.2 meets it with 2% to spare in the east section
-  (1,026 nets against 1,045, run 16, design review F9); main's trial layouts
-  of run 21 give 966 and 970 there.
+- Placed cells are 48,794 in release 1.3 (52,226 in release 1.2) against the
+  47,000 aimed at and about 39,000 in the requirements. Three kinds of change
+  and the trials of runs 21 and 22 miss 47,000; the rest is held by the
+  0.75 ns slew limit (repeaters on long wires, the image bus, the SRAM pins
+  and fan-outs) and the clock tree (1,341 cells), `make buffer-census` in
+  run 22 and the specification's Sizing section. The signal wire grew from
+  3.32 m to 3.42 m.
+- Antenna diodes at the SRAM clock pins and on clock nets are decided by
+  OpenROAD's check, the one the sign-off runs, because the layout tool's own
+  check credited a buffer's drain on two nets where OpenROAD's did not (run
+  22). Why the two checks differ there was not found. The clock pins that face
+  the core's edge have their nearest rows about 400 um away, and diodes there
+  lengthen the net they protect: one trial ended a pin within the rule but not
+  the 30% margin of the signal nets.
 - The clock targets derived for the 1.59:1 floorplan are 3.4 ns of insertion
-  and 0.4 ns of sign-off skew. Release 1.2 gives 3.51 and 0.402 ns, run 21's
-  signed-off layout 3.49 and 0.335 ns, and trial K4 3.76 and 0.386 ns. The
-  balance pads every branch to the latest one, tap 2's 2,160 registers, so
-  that branch sets the insertion.
+  and 0.4 ns of sign-off skew. Release 1.3 gives 3.46 and 0.365 ns (release
+  1.2: 3.51 and 0.402): the insertion stays 0.06 ns over. The latest branch is
+  a window slot gate whose 64 registers sit about 1 ns below it, and the
+  balance pads every branch to the latest one (run 22).
