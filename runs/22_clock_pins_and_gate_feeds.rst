@@ -150,6 +150,30 @@ arms, a stage ahead of the taps.
        clock power 10.86 mW, 111.94 mW; ECO 74 cells added, none moved,
        setup +0.362 ns, frozen passed
 
+After the clean run of K9 two more trials looked for the last 0.06 ns of
+insertion; neither is kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from K9
+     - Balance target
+     - Result
+   * - K10
+     - one tap an arm (eight arms)
+     - 3.296 ns
+     - later than K9; stopped at the tree step
+   * - K11
+     - the wide gates on a second buffer beside each arm (K7's change on K9)
+     - 3.220 ns (a window slot gate)
+     - all five pass; clock 3.394 and 0.332 ns, but 112.25 mW (release 1.2:
+       112.21) with clock power 11.11 mW, and setup +0.314 ns
+
+K11 meets the insertion target only by spending power above release 1.2's and
+most of the setup margin, so on this floorplan the two targets were not met
+together; K9 keeps the power and misses the insertion by 0.06 ns.
+
 K9 builds 40 placed clock buffers: the root, four arms, eight taps, seven gate
 feeds and the twenty SRAM clock buffers. The SRAM clock pins come within
 0.172 ns of their port's pin flops at the tree step. The channel's worst cut on

@@ -46,3 +46,5 @@ run,netlist,settings,stage reached,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 22c,frozen RTL,as 22b with the wide clock gates on a second buffer beside each arm (trial K7),GDS; sign-off slack electrical clocks power antenna only: PASS (clock 3.581 and 0.467 ns; not kept),+0.387,0.00,+0.028,0,0,,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst
 22d,frozen RTL,as 22b with clock gates of more than one slice on the arms (trial K8),routing: slew ECO stopped (27 pins at up to 0.76 ns on the arm nets),,,,,,,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst
 22,frozen RTL,as 22b with clock gates of one to two slices on gate feeds (trial K9; commit 3b72dec),GDS and whole sign-off from a clean checkout: SIGNOFF PASS (base 30 and ECO 31),+0.358,0.00,+0.034,0,0,637120,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst
+22e,frozen RTL,as 22 with one tap an arm (trial K10),clock tree step: balance target 3.296 ns against K9's 3.247; stopped,,,,,,,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst
+22f,frozen RTL,as 22 with the wide clock gates on a second buffer beside each arm (trial K11),GDS; sign-off slack electrical clocks power antenna only: PASS (clock 3.394 and 0.332 ns; 112.25 mW; not kept),+0.314,0.00,+0.031,0,0,,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst

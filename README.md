@@ -157,4 +157,6 @@ check and both simulation checks, each with its failing case.
   and 0.4 ns of sign-off skew. Release 1.3 gives 3.46 and 0.365 ns (release
   1.2: 3.51 and 0.402): the insertion stays 0.06 ns over. The latest branch is
   a window slot gate whose 64 registers sit about 1 ns below it, and the
-  balance pads every branch to the latest one (run 22).
+  balance pads every branch to the latest one. A trial that also moved the
+  wide gates onto their own buffers reached 3.394 ns, but at 112.25 mW, above
+  release 1.2's 112.21, and +0.314 ns of setup (trial K11, run 22).
