@@ -150,8 +150,8 @@ arms, a stage ahead of the taps.
        clock power 10.86 mW, 111.94 mW; ECO 74 cells added, none moved,
        setup +0.362 ns, frozen passed
 
-After the clean run of K9 two more trials looked for the last 0.06 ns of
-insertion; neither is kept:
+After the clean run of K9 three more trials looked for the last 0.06 ns of
+insertion; none is kept:
 
 .. list-table::
    :header-rows: 1
@@ -169,10 +169,17 @@ insertion; neither is kept:
      - 3.220 ns (a window slot gate)
      - all five pass; clock 3.394 and 0.332 ns, but 112.25 mW (release 1.2:
        112.21) with clock power 11.11 mW, and setup +0.314 ns
+   * - K12
+     - K11, with the SRAM clock buffers free to take ``clkbuf_8`` (11 of 20
+       did)
+     - 3.220 ns
+     - all five pass; clock 3.389 and 0.356 ns, 112.20 mW with clock power
+       11.05 mW, but setup +0.278 ns, under the +0.30 ns kept for the ECO
 
-K11 meets the insertion target only by spending power above release 1.2's and
-most of the setup margin, so on this floorplan the two targets were not met
-together; K9 keeps the power and misses the insertion by 0.06 ns.
+K11 and K12 meet the insertion target only by spending power up to release
+1.2's and the setup margin, so on this floorplan the targets were not met
+together; K9 keeps the power and the setup margin and misses the insertion by
+0.06 ns.
 
 K9 builds 40 placed clock buffers: the root, four arms, eight taps, seven gate
 feeds and the twenty SRAM clock buffers. The SRAM clock pins come within

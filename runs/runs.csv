@@ -48,3 +48,4 @@ run,netlist,settings,stage reached,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 22,frozen RTL,as 22b with clock gates of one to two slices on gate feeds (trial K9; commit 3b72dec),GDS and whole sign-off from a clean checkout: SIGNOFF PASS (base 30 and ECO 31),+0.358,0.00,+0.034,0,0,637120,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst
 22e,frozen RTL,as 22 with one tap an arm (trial K10),clock tree step: balance target 3.296 ns against K9's 3.247; stopped,,,,,,,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst
 22f,frozen RTL,as 22 with the wide clock gates on a second buffer beside each arm (trial K11),GDS; sign-off slack electrical clocks power antenna only: PASS (clock 3.394 and 0.332 ns; 112.25 mW; not kept),+0.314,0.00,+0.031,0,0,,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst
+22g,frozen RTL,as 22f with the SRAM clock buffers free to take clkbuf_8 (trial K12),GDS; sign-off slack electrical clocks power antenna only: PASS (clock 3.389 and 0.356 ns; 112.20 mW; setup under +0.30; not kept),+0.278,0.00,+0.026,0,0,,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst

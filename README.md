@@ -159,4 +159,6 @@ check and both simulation checks, each with its failing case.
   a window slot gate whose 64 registers sit about 1 ns below it, and the
   balance pads every branch to the latest one. A trial that also moved the
   wide gates onto their own buffers reached 3.394 ns, but at 112.25 mW, above
-  release 1.2's 112.21, and +0.314 ns of setup (trial K11, run 22).
+  release 1.2's 112.21, and +0.314 ns of setup (trial K11); with smaller SRAM
+  clock buffers it came to 112.20 mW but +0.278 ns of setup, under the
+  +0.30 ns kept for the ECO (trial K12, run 22).
