@@ -1,5 +1,5 @@
 Run 22: SRAM clock pins, antenna diodes by the sign-off's check, and gate feeds
-==============================================================================
+===============================================================================
 
 Run 21 left main's layout unsigned: the fix for the project's floorplan check
 gave a new draw (trial K4) in which ``u_delay_odd``'s ``clk1`` had 0.854 ns of
