@@ -211,16 +211,16 @@ foreach iterm [$port_net getITerms] {
 estimate_parasitics -placement
 
 # BRANCH BALANCE
-# The builder balances each tap on its own, and the gates on the arms and the gate feeds have
-# none. Every branch on the nets that feed the taps and on the gate feeds, a tap buffer or a
-# gate, is brought to the latest one by pads in front of it.
+# The builder balances each tap on its own, and the gates on the arm feeds and the gate feeds
+# have none. Every branch on the nets that feed the taps, on the arm feeds and on the gate feeds,
+# a tap buffer or a gate, is brought to the latest one by pads in front of it.
 set feeds {}
 set taps [get_nets -quiet clk_tap_*]
 foreach tap $taps {
   set buffer [[net_driver [sta::sta_to_db_net $tap]] getInst]
   lappend feeds [[$buffer findITerm A] getNet]
 }
-foreach feed [get_cells -quiet clk_gfeed_*] {
+foreach feed [get_cells -quiet {clk_gfeed_* clk_arm_*_gates}] {
   lappend feeds [[clock_output [sta::sta_to_db_inst $feed]] getNet]
 }
 set branches {}

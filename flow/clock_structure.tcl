@@ -192,13 +192,27 @@ proc inst_center {block inst} {
 
 # CLOCK GATES
 # Each gate moves to the centroid of its registers. A gate whose registers span more than two
-# tap slices needs the deepest tree behind it, so it takes the net that feeds its nearest tap, a
-# stage ahead of the taps. A gate that spans more than one slice takes a gate feed: a buffer
-# beside its nearest tap, on the same arm, that drives such gates alone, so that they get the
-# clock at the taps' stage without the builder's levels. Under the taps, the builder brought
-# the free registers of tap 0 to the time of its window slot gates' trees, which set the
-# insertion (trial K6); on the arms, the 66 gates' wires slowed the arms' edges to 0.76 ns at
-# the gates (trial K8). Every other gate takes the tap nearest to it.
+# tap slices needs the deepest tree behind it, so it takes an arm feed: a second buffer beside
+# the arm of its nearest tap, on the entry, that drives such gates alone, so that they get the
+# clock a stage ahead of the taps without loading the arm. Hung on the arms themselves, their
+# wires slowed the arms and every tap behind them (trial K9: the far west arm at 0.369 pF). A
+# gate that spans more than one slice takes a gate feed: a buffer beside its nearest tap, on the
+# same arm, that drives such gates alone, so that they get the clock at the taps' stage without
+# the builder's levels. Under the taps, the builder brought the free registers of tap 0 to the
+# time of its window slot gates' trees, which set the insertion (trial K6); on the arms, the 66
+# gates' wires slowed the arms' edges to 0.76 ns at the gates (trial K8). Every other gate takes
+# the tap nearest to it.
+proc arm_feed {block taps tap} {
+  upvar 1 trunk trunk trunk_nets trunk_nets entry entry entry_x entry_x trunk_y trunk_y
+  set arm [lindex [lsearch -inline -index 0 $taps $tap] 3]
+  set name [$arm getName]_gates
+  set feed [$block findNet $name]
+  if {$feed ne "NULL"} { return $feed }
+  set feed [clock_net $block $name]
+  lappend trunk [clock_buffer $block $name sky130_fd_sc_hd__clkbuf_16 $entry_x $trunk_y $entry $feed]
+  lappend trunk_nets $feed
+  return $feed
+}
 proc gate_feed {block taps tap} {
   upvar 1 trunk trunk trunk_nets trunk_nets
   lassign [lsearch -inline -index 0 $taps $tap] net x y arm
@@ -235,7 +249,7 @@ foreach iterm $gates {
   if {$span > $slice} {
     set tap [nearest_tap $taps $x $y]
     if {$span > 2 * $slice} {
-      set feed [lindex [lsearch -inline -index 0 $taps $tap] 3]
+      set feed [arm_feed $block $taps $tap]
     } else {
       set feed [gate_feed $block $taps $tap]
     }
