@@ -231,8 +231,16 @@ foreach feed [lsort -unique $feeds] {
     if {[llength $registers]} { lappend branches [list $iterm $registers [mean_late_rise $registers]] }
   }
 }
+# The target is the latest branch's mean less a share of the skew target: on trials K11 and K13
+# two small gated branches (window slot 0, 64 registers at 3.220 ns, and the ingress stage 2 gate,
+# 73 at 3.203 ns) stood above all the others (the next at 3.130 ns), and the sign-off's skew was
+# 0.33 ns against its 0.4 ns target. The branches above the target keep their time, so the skew
+# grows by at most the share, and the insertion falls by as much.
+set skew_share 0.05
 set pads {}
-if {[llength $branches]} { set target [tcl::mathfunc::max {*}[lmap branch $branches { lindex $branch 2 }]] }
+if {[llength $branches]} {
+  set target [expr {[tcl::mathfunc::max {*}[lmap branch $branches { lindex $branch 2 }]] - $skew_share}]
+}
 foreach branch $branches {
   lassign $branch input registers mean
   set inst [$input getInst]
