@@ -52,6 +52,15 @@ proc signal_output {inst} {
 
 set placed 0
 set added {}
+# The tree builder's cells carry its names; the designed trunk, the gate, arm and SRAM clock
+# feeds and the balance's pads carry others, and drive nets that their steps mark as clock nets.
+proc clock_cell {inst} {
+  if {[regexp {^clk(buf|load)_} [plain [$inst getName]]]} { return 1 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
 set walkable [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -60,14 +69,14 @@ foreach inst [$block getInsts] {
   set name [plain [$inst getName]]
   if {[dict exists $synthesized $name]} continue
   lappend added $inst
-  if {[repeater $master] && ![regexp {^clk(buf|load)_} $name]} { dict set walkable $inst 1 }
+  if {[repeater $master] && ![clock_cell $inst]} { dict set walkable $inst 1 }
 }
 
 # Clock tree, hold, port and antenna cells carry the names that their steps give them.
 proc kind_by_name {inst} {
   set name [plain [$inst getName]]
   set master [[$inst getMaster] getName]
-  if {[regexp {^clk(buf|load)_} $name]} { return clock }
+  if {[clock_cell $inst]} { return clock }
   if {[string match *__diode_* $master]} { return antenna_diode }
   if {[regexp {^ant(buf|load)[0-9]} $name]} { return antenna_repeater }
   if {[string match *__conb_* $master]} { return tie }
