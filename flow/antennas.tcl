@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] size_recovery.tcl]
+
 # ANTENNAS
 # The SRAM inputs carry a gate area only in the run-time LEF copies; a 30% margin on the ratio
 # leaves room for the detailed route's longer wires.
