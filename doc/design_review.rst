@@ -242,9 +242,10 @@ was seen to fail on a planted fault (the sign-off's fault table).
        area that the 45% utilization and the area goal do not leave, and a
        change of the peak unit's bank multiplexer is an RTL change. With
        fewer added cells, run 21's trials gave 966 and 970 nets there and
-       release 1.3 gives 985 (west section 963), under the line in every
+       release 1.3's first base gave 985 (west section 963) and its final
+       base gives 983 (west section 965, run 23), under the line in every
        section.
-     - runs/16, runs/21, runs/22; ``make channel-cuts``.
+     - runs/16, runs/21, runs/22, runs/23; ``make channel-cuts``.
    * - F10
      - minor
      - One south gap was 14.7 um, under its two halos, because the left-edge

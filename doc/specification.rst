@@ -586,7 +586,9 @@ clock port, the gates, the registers and the macros by query:
   core's width, fed in pairs by arm buffers at the foot of the entry.
 - Each clock gate is moved to the centroid of its registers. A gate whose
   registers span more than two slices is fed one stage ahead of the taps, from
-  the arm. A gate that spans more than one slice is fed by a gate feed, a
+  an arm feed: a second ``clkbuf_16`` beside the arm of its nearest tap, on
+  the entry, that drives such gates alone, so that their wires do not slow the
+  arm and the taps behind it (run 23). A gate that spans more than one slice is fed by a gate feed, a
   ``clkbuf_16`` beside its nearest tap on the same arm that drives such gates
   alone, so that it gets the clock at the taps' stage without the builder's
   levels (run 22). Every other gate, and every free register, hangs on the
@@ -598,8 +600,10 @@ clock port, the gates, the registers and the macros by query:
   the tap trees are built for registers and gates alone.
 - The tree builder builds the tree behind every gate first, then below the
   taps (``-clk_nets``). ``ring_clk`` gets the builder's own tree.
-- After the tree ``flow/clock_balance.tcl`` pads each branch of a tap with
-  clock delay cells to the latest branch's mean arrival, and hangs each macro
+- After the tree ``flow/clock_balance.tcl`` pads each branch of a tap or a
+  feed with clock delay cells to 0.05 ns under the latest branch's mean
+  arrival, a share of the skew target; branches later than that keep their
+  time (run 23). It hangs each macro
   buffer on the tree net whose arrival is nearest below the middle of the
   arrivals at its port's pin flops (the whole macro's, where the RTL holds the
   port deselected), within 700 um of the pin or, failing that, the nearest
@@ -619,7 +623,9 @@ different branches share the tree only down to an arm, so the 5% derates on
 the rest, about 2.4 ns at the slow corner, add up to 0.24 ns between them.
 The target for the sign-off's clock skew is therefore 0.4 ns, and the
 registers at the ports must stay within 3% of the period (364 ps) of their
-mean arrival.
+mean arrival. The 0.05 ns that the balance leaves between the latest branches
+and the rest (run 23) is taken from what the sign-off's skew left under this
+target, 0.33 ns on the trial before it.
 
 We compared the designed structure with the builder's own tree on the same
 placement, each routed and timed by the sign-off's timing checks (runs/16):
@@ -650,14 +656,16 @@ The builder's own tree misses both targets on this floorplan, because its
 clusters follow the long narrow sections and its top levels come down the pin
 gap to registers up to 1,400 um away. On that placement the designed
 structure met both and left 0.18 ns more setup slack, so it stays. On the
-signed-off layout of run 22 it gives 3.46 ns and 0.365 ns: the skew meets its
-target and the insertion is 0.06 ns over. The builder builds the trees behind
-the gates first, 0.33 to 1.35 ns deep where a gate's registers are spread,
-and brings each tap's free registers to the time of its gated branches; the
-balance then pads every branch to the latest one. Feeding the gates that span
-one to two slices from gate feeds took the latest branch from 3.44 to 3.25 ns
-at the tree step (run 22); the latest is now a window slot gate, whose 64
-registers sit about 1 ns below it. ``CLOCK_TREE = builder`` in
+signed-off layout of run 23 it gives 3.35 ns and 0.34 ns, both under their
+targets. The builder builds the trees behind the gates first, 0.33 to 1.35 ns
+deep where a gate's registers are spread, and brings each tap's free
+registers to the time of its gated branches; the balance then pads the other
+branches up to the latest ones. Feeding the gates that span one to two slices
+from gate feeds took the latest branch from 3.44 to 3.25 ns at the tree step
+(run 22), arm feeds for the wider gates took it to 3.22 ns, and the balance's
+0.05 ns share of the skew target brings the rest to 3.17 ns (run 23); the
+latest branches are window slot 0 and the ingress stage 2 gate, whose
+registers sit about 1 ns below their gates. ``CLOCK_TREE = builder`` in
 ``flow/config.mk`` builds the other one for such a comparison.
 
 The trunk carries no non-default rule: with double spacing its nets detoured
@@ -922,8 +930,8 @@ holds.
 The plan's 39,000 placed cells did not hold at that count. The frozen RTL
 synthesizes to 41,525 cells, of which 11,244 are flip-flops and 159 clock
 gates, mostly in the peak unit, whose per-angle state for two segments is held
-in flip-flops. Placed and routed at 1.59:1 the block has 48,794 cells besides
-macros, fill and taps in the signed-off layout of run 22 (``make
+in flip-flops. Placed and routed at 1.59:1 the block has 48,901 cells besides
+macros, fill and taps in the signed-off layout of run 23 (``make
 buffer-census``):
 
 .. list-table::
@@ -934,24 +942,29 @@ buffer-census``):
    * - from synthesis, after the layout's repair removed 278
      - 41,247
    * - added by the layout
-     - 7,547
+     - 7,654
    * - of which repeaters under the 0.75 ns slew limit (long nets, image bus,
        SRAM pins, fan-outs, resets and enables)
-     - about 5,000
-   * - of which the clock tree
-     - 1,341
+     - about 4,800
+   * - of which the clock tree (trunk, feeds, delay pads and the builder's
+       trees)
+     - 1,486
    * - of which port buffers
      - 400
    * - of which the ``scan_en`` and ``test_mode`` trees
-     - 402
-   * - of which antenna diodes, 66 of them at SRAM clock pins
-     - 165
+     - 395
+   * - of which hold cells
+     - 181
+   * - of which antenna diodes, 90 of them at SRAM clock pins
+     - 184
 
 We therefore plan the block at about 49,000 placed cells. About 6% over the
 39,000 comes from eight lanes at synthesis, and the rest is what full scan,
 the clock tree and the slew limit add at this clock, which the plan did not
 count. Setup repair sizes cells and adds no buffer, and the ``scan_en`` tree is
-built by location (runs 21 and 22). Releases 1.0 to 1.2 placed about 52,200 cells,
+built by location (runs 21 and 22), and cells that repair sized up and that
+keep 1 ns of setup slack on global routes go back to their synthesized size
+(2,578 cells, run 23). Releases 1.0 to 1.2 placed about 52,200 cells,
 because repair also buffered paths that had already met. No padding is placed
 and no function is cut to come nearer. Under the library's own 1.5 ns slew
 limit the placement stage would add about 2,500 fewer repeaters, but the

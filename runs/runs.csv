@@ -49,3 +49,10 @@ run,netlist,settings,stage reached,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 22e,frozen RTL,as 22 with one tap an arm (trial K10),clock tree step: balance target 3.296 ns against K9's 3.247; stopped,,,,,,,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst
 22f,frozen RTL,as 22 with the wide clock gates on a second buffer beside each arm (trial K11),GDS; sign-off slack electrical clocks power antenna only: PASS (clock 3.394 and 0.332 ns; 112.25 mW; not kept),+0.314,0.00,+0.031,0,0,,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst
 22g,frozen RTL,as 22f with the SRAM clock buffers free to take clkbuf_8 (trial K12),GDS; sign-off slack electrical clocks power antenna only: PASS (clock 3.389 and 0.356 ns; 112.20 mW; setup under +0.30; not kept),+0.278,0.00,+0.026,0,0,,2433.4 x 1528.6,22_clock_pins_and_gate_feeds.rst
+23a,frozen RTL,as 22f with power recovery after the tree (trial K13),GDS; sign-off slack electrical clocks power antenna only: PASS (clock 3.402 and 0.330 ns; 112.13 mW; setup under +0.30; not kept),+0.299,0.00,+0.019,0,0,,2433.4 x 1528.6,23_insertion_and_size_recovery.rst
+23b,frozen RTL,as 23a with the tree's leaves aimed at 0.231 ns of slew (trial K14),clock tree step: balance target 3.393 ns against 3.220; stopped,,,,,,,2433.4 x 1528.6,23_insertion_and_size_recovery.rst
+23c,frozen RTL,as 23a with the tree's leaves aimed at 0.092 ns of slew (trial K15),clock tree step: balance target 4.258 ns; stopped,,,,,,,2433.4 x 1528.6,23_insertion_and_size_recovery.rst
+23d,frozen RTL,as 23a with the branches balanced to 0.05 ns under the latest (trial K16; commit caa0a3e),GDS; sign-off slack electrical clocks power antenna placement: PASS (clock 3.356 and 0.351 ns; 112.16 mW; cell area over release 1.2; not kept),+0.355,0.00,+0.026,0,0,640612,2433.4 x 1528.6,23_insertion_and_size_recovery.rst
+23e,frozen RTL,as 23d with a setup margin of 0.10 ns from placement on (trial K17),GDS; sign-off slack electrical clocks power antenna only: antenna FAIL (u_acc3 addr0[0] ratio 1085 against 400); clock 3.161 and 0.364 ns; 112.23 mW; not kept,+0.133,0.00,+0.048,0,0,,2433.4 x 1528.6,23_insertion_and_size_recovery.rst
+23f,frozen RTL,as 23d without the recovery after the tree and with size recovery on global routes (trial K18),GDS and ECO; sign-off slack electrical clocks power antenna placement: PASS on the base (clock 3.342 and 0.356 ns; 112.02 mW); the ECO left +0.095 ns of shift-mode recovery slack; not kept,+0.317,0.00,+0.007,0,0,630046,2433.4 x 1528.6,23_insertion_and_size_recovery.rst
+23,frozen RTL,as 23d with size recovery on global routes (trial K19; commit 7609696),GDS and whole sign-off from a clean checkout: SIGNOFF PASS (base 30 and ECO 31); clock 3.354 and 0.343 ns; 112.07 mW,+0.326,0.00,+0.006,0,0,632006,2433.4 x 1528.6,23_insertion_and_size_recovery.rst
