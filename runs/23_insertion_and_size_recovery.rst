@@ -383,3 +383,10 @@ no change of ports, pins, pin order, outline, clock tree or met5. Comparing
 the frozen check's start and final DEFs, 1,219 nets of the base have new
 wiring and 117 nets are new (run 22 by the same count: 1,290 and 72). The
 record run renewed ``runs/signoff.csv``, which is committed from that clone.
+
+With the release bars, in the same clone::
+
+  signoff run signoff/vfe.toml --release      ...  PASS  record  18 of 18 items passed
+                                                   SIGNOFF PASS vfe: 31 passed; not applicable: frozen, rebuilt, levels
+  signoff run signoff/vfe_eco.toml --release  ...  PASS  record  19 of 19 items passed
+                                                   SIGNOFF PASS vfe_eco: 32 passed; not applicable: rebuilt, levels

@@ -13,23 +13,27 @@ sequence.
 ![Routed layout of the base revision (make picture): the four 512x32 in the north band, the accumulators in the south band, the straight channel between them and the pocket under u_acc0 between the sample store's read ports. Cells are coloured by unit; grey cells are synthesis logic without a unit name, black cells were added by the layout.](doc/layout.png)
 
 **Release 1.3.** This release recovers the cells, area and power that the
-layout of release 1.2 added without need, and signs both revisions off again
-on the frozen RTL and outline (runs/21, runs/22). Setup repair sizes cells and
-adds no buffer, the `scan_en` tree is built by location, the flow times the
-test inputs at the clock edge and prices wires by the routed layer mix, each
-SRAM clock pin has a buffer of its own, clock gates that span more than one
-tap slice are fed from gate feeds beside their taps, and antenna diodes follow
-the sign-off's own antenna check. The base places 48,794 cells (52,226 in
-release 1.2), with 637,120 um2 of cells (637,635), 111.9 mW (112.2), clock
-skew 0.365 ns (0.402) and +0.358 ns of setup slack left. One `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of commit 3b72dec rebuilt both
-revisions and gave SIGNOFF PASS on each (run 22): base 30 checks passed, ECO
-31 with its frozen check. With the release bars (`signoff run --release`)
-each gives SIGNOFF PASS, its record check included (base 31 passed, ECO 32). Release 1.3
-is the commit that records these figures; the commits after 3b72dec change
-documents, records and one report's file name in the flow, whose rerun gave a
-routed database byte for byte the same. The previous release, 1.2, is commit
-0404418; release 1.1 is fdde9c4 and release 1.0 is 202e967.
+layout of release 1.2 added without need, brings the clock under its derived
+targets, and signs both revisions off again on the frozen RTL and outline
+(runs/21 to runs/23). Setup repair sizes cells and adds no buffer, the
+`scan_en` tree is built by location, the flow times the test inputs at the
+clock edge and prices wires by the routed layer mix, each SRAM clock pin has a
+buffer of its own, clock gates that span more than one tap slice are fed from
+gate and arm feeds, the balance leaves the latest clock branches 0.05 ns above
+the rest, cells that repair sized up and that keep 1 ns of setup slack on
+global routes go back to their synthesized size, and antenna diodes follow
+the sign-off's own antenna check. The base places 48,901 cells (52,226 in
+release 1.2), with 632,006 um2 of cells (637,635), 112.1 mW (112.2), clock
+latency 3.35 ns and skew 0.34 ns (3.51 and 0.402), and +0.326 ns of setup
+slack left. One `make signoff SIGNOFF_ARGS=--record` on a clean checkout of
+commit 7609696 rebuilt both revisions and gave SIGNOFF PASS on each (run 23):
+base 30 checks passed, ECO 31 with its frozen check. With the release bars (`signoff run --release`) each
+gives SIGNOFF PASS, its record check included (base 31 passed, ECO 32). Release 1.3
+is the commit that records these figures; the commits after 7609696 change
+documents and records only. Release 1.3 was first declared at commit 3b72dec
+(run 22), with the clock insertion 0.06 ns over its target. The previous
+release, 1.2, is commit 0404418; release 1.1 is fdde9c4 and release 1.0 is
+202e967.
 
 **RTL freeze.** The base RTL is frozen from commit c2c5f5f on. The ECO
 revision is that RTL with `eco/vfe_eco.patch` applied by make to a copy.
@@ -37,30 +41,30 @@ revision is that RTL with `eco/vfe_eco.patch` applied by make to a copy.
 ## Targets and results
 
 Figures come from the whole sign-off of each revision in the clean run of
-release 1.3 (run 22), recorded in `runs/signoff.csv`, and the project's own
+release 1.3 (run 23), recorded in `runs/signoff.csv`, and the project's own
 scripts on the same builds. The SRAMs have typical-corner Liberty views only, so every figure
 marked (est.) rests on them and is an estimate.
 
-| Target | Specification | Base revision (run 22) | ECO revision (run 22) | Source |
+| Target | Specification | Base revision (run 23) | ECO revision (run 23) | Source |
 |---|---|---|---|---|
 | Emission time, sustained workload | at most 8,700 cycles | 8,192 cycles | 8,192 cycles | sign-off `bench`, `test=workload` |
 | Emission time, steepest line in the record | at most 8,700 cycles | 8,544 cycles and waits of 22 (W 263; at most 8,560 for any line in the record); 16,392 and 271 at `DELAY_STEP` 0xFFFF, which describes no line (integration rule) | same (`test=crossing_steep`) | bench `test=steep`, `test=edges`, specification's Throughput, run 20 |
-| Main clock at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | 12.12 ns | setup slack +0.358 ns | setup slack +0.362 ns | sign-off `slack`, extracted |
-| Hold at ff, 50 ps uncertainty | no negative slack | +0.034 ns, both modes | +0.034 ns, both modes | sign-off `slack` |
-| SRAM paths (est.) | no negative slack | setup +1.917 ns at ss (SRAM to flop), hold +0.067 ns at ff (flop to SRAM) | setup +1.914 ns at ss (SRAM to flop), hold +0.068 ns at ff (flop to SRAM) | `make timing-record` |
+| Main clock at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | 12.12 ns | setup slack +0.326 ns | setup slack +0.326 ns | sign-off `slack`, extracted |
+| Hold at ff, 50 ps uncertainty | no negative slack | +0.006 ns, both modes | +0.006 ns, both modes | sign-off `slack` |
+| SRAM paths (est.) | no negative slack | setup +2.621 ns at ss (SRAM to flop), hold +0.025 ns at ff (flop to SRAM) | setup +2.623 ns at ss (SRAM to flop), hold +0.025 ns at ff (flop to SRAM) | `make timing-record` |
 | Ring clock | 40 ns, asynchronous | met in both modes; crossings listed | same | sign-off `slack`, `crossings` |
-| Shift mode | 40 ns on both clocks | setup +0.573 ns at ss | setup +0.436 ns at ss | sign-off `slack` |
+| Shift mode | 40 ns on both clocks | setup +1.262 ns at ss | setup +1.030 ns at ss | sign-off `slack` |
 | Outline | about 1.6:1, long side west to east | 2,433.40 x 1,528.64 um, 1.59:1 | same, frozen | sign-off `placement`, `frozen` |
 | Die area | at most 3,720,000 um2 | 3,719,793 um2 | same | sign-off `goals` |
 | Starting utilization | 45% | 45.0% | 45.0% | `make floorplan-check` |
-| Channel | worst cut 10% under its track bound | 985 nets against 1,045 in the east section (426 um), 963 in the west one | not counted on the ECO | `make channel-cuts`, run 22 |
-| Global route | no overflow | no overflow | incremental route of the 74 added cells | flow log, run 22 |
-| Routing | met1 to met4; met5 for power | no router violation, DRC and LVS clean, 3.42 m of signal wire | no router violation, DRC and LVS clean, 3.43 m; 1,348 nets routed again | sign-off `routing`, `drc`, `lvs` |
-| Clock | designed structure, built tree; 3.4 ns insertion and 0.4 ns skew at ss | latency 3.46 ns (open), skew 0.365 ns, port registers within 0.185 ns of the mean; `clk` insertion 3.03 to 3.66 ns and SRAM clock pins within 0.246 ns of their port's pin flops (est.) | frozen; two sinks added; latency 3.47 ns, skew 0.369 ns | sign-off `clocks`, `make layout-figures` |
+| Channel | worst cut 10% under its track bound | 983 nets against 1,045 in the east section (426 um), 965 in the west one | not counted on the ECO | `make channel-cuts`, run 23 |
+| Global route | no overflow | no overflow | incremental route of the 121 added cells | flow log, run 23 |
+| Routing | met1 to met4; met5 for power | no router violation, DRC and LVS clean, 3.44 m of signal wire | no router violation, DRC and LVS clean, 3.44 m; 1,219 nets of the base with new wiring | sign-off `routing`, `drc`, `lvs` |
+| Clock | designed structure, built tree; 3.4 ns insertion and 0.4 ns skew at ss | latency 3.35 ns, skew 0.343 ns, port registers within 0.133 ns of the mean; `clk` insertion 2.99 to 3.58 ns and SRAM clock pins within 0.199 ns of their port's pin flops (est.) | frozen; two sinks added; latency 3.36 ns, skew 0.347 ns | sign-off `clocks`, `make layout-figures` |
 | Static IR drop | at most 3% per rail, 4 mW a macro | 0.86% (15.5 mV) | 0.86% (15.5 mV) | sign-off `ir` |
-| Power, sustained workload | reported | 111.9 mW, of which macros 77.4 mW (est.) and clock 10.9 mW (release 1.2: 112.2 and 11.2) | 112.0 mW | sign-off `power` |
-| Cells | about 39,000 placed; about 49,000 in the specification's Sizing | 48,794 placed (41,247 from synthesis, 7,547 added, 32 of them hold buffers); cell area 637,120 um2 (release 1.2: 52,226 and 637,635 um2) | 48,869 placed | sign-off `placement`, `make buffer-census` |
-| ECO size | under 60 gates and two flip-flops; at most 200 cells added or moved | | 11 gates and 2 flip-flops by synthesis; 74 cells added and none moved by the sign-off's count (75 by the script's, with its antenna diode) | `make eco-count`, sign-off `frozen`, `goals` |
+| Power, sustained workload | reported | 112.1 mW, of which macros 77.4 mW (est.) and clock 11.1 mW (release 1.2: 112.2 and 11.2) | 112.1 mW | sign-off `power` |
+| Cells | about 39,000 placed; about 49,000 in the specification's Sizing | 48,901 placed (41,247 from synthesis, 7,654 added, 181 of them hold cells); cell area 632,006 um2 (release 1.2: 52,226 and 637,635 um2) | 49,024 placed | sign-off `placement`, `make buffer-census` |
+| ECO size | under 60 gates and two flip-flops; at most 200 cells added or moved | | 11 gates and 2 flip-flops by synthesis; 121 cells added and none moved by the sign-off's count (123 by the script's, with its two antenna diodes) | `make eco-count`, sign-off `frozen`, `goals` |
 | ECO equivalence | ECO netlist equals the patched RTL | | proved | `make eco-equivalence`, sign-off `equiv`, `rtl` |
 | Frozen design | macros, pins, outline, power grid, clock tree | | unchanged; supply wiring on met1 to met5 unchanged | sign-off `frozen`, `make eco-grid-check` |
 | Scan | full scan, eight chains | 7 x 1,524 on `clk`, 1 x 576 on `ring_clk`; flush passes | chain 2 at 1,526; flush passes | `make scan-flush`, `make eco-scan-flush` |
@@ -68,7 +72,7 @@ marked (est.) rests on them and is an estimate.
 | Coverage | 90% lines and branches | 99.7% lines, 98.3% branches | 99.9% lines, 98.5% branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
 | Clock gating | every gate opens only in its load cycles | 68 of 159 gates checked, no miss | base RTL only | `make clock-gate-check` |
-| ECO equal to base with the flag low | every output port in every cycle | | 1,109,790 `clk` and 336,259 `ring_clk` cycles equal over eleven runs (runs 20 and 22) | `make eco-cycle-equal` |
+| ECO equal to base with the flag low | every output port in every cycle | | 1,109,790 `clk` and 336,259 `ring_clk` cycles equal over eleven runs (runs 20, 22 and 23) | `make eco-cycle-equal` |
 | Planted faults | each project check fails on its fault | 4 of 4 caught | 5 of 5 caught | sign-off `faults` |
 | Equivalence | netlists equal the RTL | proved | proved | `make equivalence`, sign-off `equiv`, `rtl` |
 
@@ -139,26 +143,31 @@ check and both simulation checks, each with its failing case.
   than its four-cycle drain, and it places the clear in the cycle of the
   count by its own timing, shown by the planted faults rather than from the
   ports.
-- Placed cells are 48,794 in release 1.3 (52,226 in release 1.2) against the
+- Placed cells are 48,901 in release 1.3 (52,226 in release 1.2) against the
   47,000 aimed at and about 39,000 in the requirements. Three kinds of change
-  and the trials of runs 21 and 22 miss 47,000; the rest is held by the
+  and the trials of runs 21 to 23 miss 47,000; the rest is held by the
   0.75 ns slew limit (repeaters on long wires, the image bus, the SRAM pins
-  and fan-outs) and the clock tree (1,341 cells), `make buffer-census` in
-  run 22 and the specification's Sizing section. The signal wire grew from
-  3.32 m to 3.42 m.
+  and fan-outs, about 4,800), the clock tree (1,486 cells) and the hold cells
+  (181), `make buffer-census` in run 23 and the specification's Sizing
+  section. The best count of the attempts was 48,794 (run 22): the balance's
+  0.05 ns share of the skew target (run 23) costs hold cells on the paths
+  into the latest branches, 148 of which the census finds the final routes
+  no longer need. The signal wire grew from 3.32 m to 3.44 m.
+- Hold keeps +0.006 ns at the fast corner, on the ring inputs into
+  `u_ring.line_data`: the flow repairs hold to just under zero on its own
+  estimates (run 11), and the worst hold slack at sign-off ranged from
+  +0.006 to +0.048 ns over the trials of run 23.
 - Antenna diodes at the SRAM clock pins and on clock nets are decided by
   OpenROAD's check, the one the sign-off runs, because the layout tool's own
   check credited a buffer's drain on two nets where OpenROAD's did not (run
   22). Why the two checks differ there was not found. The clock pins that face
   the core's edge have their nearest rows about 400 um away, and diodes there
-  lengthen the net they protect: one trial ended a pin within the rule but not
-  the 30% margin of the signal nets.
-- The clock targets derived for the 1.59:1 floorplan are 3.4 ns of insertion
-  and 0.4 ns of sign-off skew. Release 1.3 gives 3.46 and 0.365 ns (release
-  1.2: 3.51 and 0.402): the insertion stays 0.06 ns over. The latest branch is
-  a window slot gate whose 64 registers sit about 1 ns below it, and the
-  balance pads every branch to the latest one. A trial that also moved the
-  wide gates onto their own buffers reached 3.394 ns, but at 112.25 mW, above
-  release 1.2's 112.21, and +0.314 ns of setup (trial K11); with smaller SRAM
-  clock buffers it came to 112.20 mW but +0.278 ns of setup, under the
-  +0.30 ns kept for the ECO (trial K12, run 22).
+  lengthen the net they protect: in release 1.3's base `u_acc5` `clk1` ends
+  within the rule but not the 30% margin of the signal nets after three rounds
+  (ratio 10,004 against 10,306, run 23).
+- The clock structure meets its derived targets (3.35 ns of insertion and
+  0.343 ns of sign-off skew against 3.4 and 0.4) by leaving the two latest
+  branches, window slot 0 and the ingress stage 2 gate, up to 0.05 ns above
+  the rest; their registers sit about 1 ns below their gates, and the trunk
+  takes 1.2 to 1.4 ns to the taps at the slow corner (run 23). The arm feeds
+  that serve the wide gates add 0.22 mW of clock power.
