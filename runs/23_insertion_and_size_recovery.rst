@@ -319,7 +319,11 @@ image bus its class, logic the rest; release 1.2's totals for the bar):
      - 112.07
 
 Against release 1.2 the base has 5,629 um2 less cell area and 0.14 mW less
-power; against release 1.3's first base (K9) it has 5,114 um2 less area and
+power. By group against release 1.2 (run 19's groups in run 22), the logic
+group's power stays higher, 18.84 against 18.28 mW (run 22: 18.92), because
+sizing does the work that buffers did; the clock group (11.08 against
+11.21 mW) and the image bus (4.74 against 5.30 mW) fall by more. Against
+release 1.3's first base (K9) it has 5,114 um2 less area and
 0.13 mW more power, the arm feeds' clock power less what the recovered sizes
 saved. Placed cells are 48,901 (K9: 48,794; release 1.2: 52,226), still over
 the 47,000 aimed at; run 22 gives what holds them by class, and the hold cells
