@@ -89,12 +89,12 @@ $(eval $(call layout_stage,2_1_floorplan,$(BUILD)/1_synth.odb,flow/outline.tcl f
 $(eval $(call layout_stage,2_2_floorplan_macro,$(BUILD)/2_1_floorplan.odb,flow/macros.tcl flow/keepouts.tcl flow/plan.tcl,do-2_2_floorplan_macro))
 $(eval $(call layout_stage,2_3_floorplan_tapcell,$(BUILD)/2_2_floorplan_macro.odb,flow/taps.tcl flow/plan.tcl,do-2_3_floorplan_tapcell))
 $(eval $(call layout_stage,2_4_floorplan_pdn,$(BUILD)/2_3_floorplan_tapcell.odb,flow/grid.tcl flow/macro_straps.tcl flow/check_grid.tcl flow/plan.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call layout_stage,3_3_place_gp,$(BUILD)/2_4_floorplan_pdn.odb,flow/scan_stitch.tcl flow/check_constraints.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call layout_stage,3_3_place_gp,$(BUILD)/2_4_floorplan_pdn.odb,flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/check_constraints.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call layout_stage,3_4_place_resized,$(BUILD)/3_3_place_gp.odb,flow/scan_enable_tree.tcl flow/repair.tcl,do-3_4_place_resized))
-$(eval $(call layout_stage,3_5_place_dp,$(BUILD)/3_4_place_resized.odb,flow/gap_clear.tcl flow/eco_room.tcl flow/unit_labels.tcl flow/check_place.tcl flow/check_constraints.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call layout_stage,3_5_place_dp,$(BUILD)/3_4_place_resized.odb,flow/gap_clear.tcl flow/unit_labels.tcl flow/check_place.tcl flow/check_constraints.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
 
-$(eval $(call layout_stage,4_1_cts,$(BUILD)/3_5_place_dp.odb $(SDC_FILES),flow/clock_tree.tcl flow/clock_structure.tcl flow/plan.tcl flow/eco_room.tcl flow/unit_labels.tcl flow/post_tree.tcl flow/scan_restitch.tcl flow/clock_balance.tcl flow/macro_pins.tcl flow/macro_clock_skew.tcl,do-4_1_cts do-4_cts))
-$(eval $(call layout_stage,5_1_grt,$(BUILD)/4_1_cts.odb,flow/route_layers.tcl flow/eco_room.tcl flow/unit_labels.tcl flow/antennas.tcl flow/size_recovery.tcl,do-5_1_grt))
+$(eval $(call layout_stage,4_1_cts,$(BUILD)/3_5_place_dp.odb $(SDC_FILES),flow/clock_tree.tcl flow/clock_structure.tcl flow/plan.tcl flow/unit_labels.tcl flow/post_tree.tcl flow/scan_restitch.tcl flow/clock_balance.tcl flow/macro_pins.tcl flow/macro_clock_skew.tcl,do-4_1_cts do-4_cts))
+$(eval $(call layout_stage,5_1_grt,$(BUILD)/4_1_cts.odb,flow/route_layers.tcl flow/unit_labels.tcl flow/antennas.tcl flow/size_recovery.tcl,do-5_1_grt))
 $(eval $(call layout_stage,5_2_route,$(BUILD)/5_1_grt.odb,flow/route_repair.tcl,do-5_2_route))
 $(eval $(call layout_stage,5_3_fillcell,$(BUILD)/5_2_route.odb,flow/slew_eco.tcl flow/clock_pin_diodes.tcl flow/clock_pin_antennas.tcl flow/route_repair.tcl,do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call layout_stage,6_final,$(BUILD)/5_3_fillcell.odb,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
@@ -146,6 +146,16 @@ timing-record: $(SRAM_LIBS)
 	  --sdc func=$(FUNC_SDC) --sdc shift=constraints/$(DESIGN)_shift.sdc \
 	  --session '$(call layout_script,{script})' --script flow/sram_paths.tcl \
 	  --work $(RECORD_OUT) --out $(RECORD_OUT).rst
+
+# SPARE PLAN
+# The spare buffers' reach, the grid's pitch, and the spare groups of a placed block with their
+# area and leakage (specification, Spare cells). Signal wires are priced as flow/wire_rc.tcl
+# prices them, the mean of the two directions.
+.PHONY: spare-plan
+spare-plan: $(BUILD)/3_5_place_dp.def
+	python3 scripts/spare_plan.py --slow $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --typical $(CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib --wire-r 5.02e-4 --wire-c 1.685e-4 \
+	  --def $< --full $(foreach site,$(filter-out SPARE_SITES:,$(shell $(FLOW_MAKE) -s print-SPARE_SITES)),$(firstword $(subst :, ,$(site))))
 
 # Every cell that synthesis did not make, by the nets it serves and the stage that made it, with
 # the sign-off's power where a sign-off has run on this build.

@@ -76,6 +76,7 @@ foreach inst [$block getInsts] {
 proc kind_by_name {inst} {
   set name [plain [$inst getName]]
   set master [[$inst getMaster] getName]
+  if {[string match spare_* $name]} { return spare }
   if {[clock_cell $inst]} { return clock }
   if {[string match *__diode_* $master]} { return antenna_diode }
   if {[regexp {^ant(buf|load)[0-9]} $name]} { return antenna_repeater }
@@ -413,6 +414,7 @@ set classes {
   antenna_diode "antenna diodes"
   antenna_repeater "antenna repeaters"
   tie "tie cells"
+  spare "spare cells"
   unconnected "unconnected"
   all "all added cells"
 }

@@ -56,7 +56,26 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 # Placement keeps none of the repair that timing-driven global placement tries on the way, which
 # was mostly buffering of paths with slack left (runs/11).
 export GPL_KEEP_OVERFLOW = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+# Spare cells for a metal-only ECO: full groups at the abort flag's port, the ingress count, the
+# sequence control and the configuration registers, buffer groups between them at half a
+# buf_4's reach at the 0.71 ns aim, and a grid at the pitch that the wire to a spare allows
+# (specification, Spare cells). The hook adds a tie cell to every group.
+export SPARE_SITES = port:@chan_user[1] ingress:u_ingress.beat_count* sequence:u_seqctl.* config:u_bridge.*
+export SPARE_ROUTES = port-ingress ingress-sequence sequence-config ingress-config
+export SPARE_FULL_GROUP = and4_1 and3_1 nand4_1 o32a_1 or3_1 o21ai_1 and2_1 a21oi_1 nor2b_1 a31o_1 \
+  nand2_1 nand2_1 nand2_1 nor2_1 nor2_1 inv_1 inv_1 mux2_1 buf_8 buf_8 sdfrtp_1 sdfrtp_1 diode_2 diode_2
+export SPARE_BUFFER_GROUP = buf_4 buf_4 diode_2
+export SPARE_BUFFER_SPACING = 470
+export SPARE_GRID_GROUP = nand2_2 nor2_2 inv_2 buf_4 diode_2
+export SPARE_GRID_PITCH = 230
+# The base nets that the ECO's patch reads, by port or driving cell (the release 1.3 ECO's
+# cones): the slew ECO keeps them at 0.55 ns or less, so that a spare's pin can be added.
+export SPARE_ECO_READS = chan_user[0] chan_valid u_ingress.chan_ready* u_ingress.beat_count* \
+  u_ingress.head_valid* u_ingress.head_last* _33762_ _58873_ u_beamformer.channel_done* \
+  u_beamformer.sequence_done* u_seqctl.overwrite* u_seqctl.sequence_complete* \
+  u_bridge.reg_address??5????DFF* u_bridge.reg_wdata??1????DFF* _39888_ _33577_ _33581_ _33583_ \
+  _47307_ _47308_ _47473_ _47507_
 # The scan_en tree is built by location before the electrical repair: buf_16 leaves over at most
 # 36 flops each, then branches of at most 12 buffers. Leaves of 44 flops reached 0.79 ns of slew
 # after extraction, over the 0.75 ns limit (runs/21).

@@ -77,4 +77,3 @@ puts "Gaps: $moved logic cells moved to the mouths of their gaps"
 
 # A tie cell keeps one free site each side, because some neighbours break the n-well rule npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-source [file join [file dirname [info script]] eco_room.tcl]

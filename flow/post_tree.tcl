@@ -11,6 +11,12 @@ set ::clock_tree_built 1
 source $::env(MODE_SDC_FILE)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# The spare flops are sinks of the built tree and links of the chains now, so they join the
+# other spares under dont_touch before any repair.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 estimate_parasitics -placement
 
 report_clock_latency

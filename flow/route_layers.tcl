@@ -11,4 +11,3 @@ set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-source [file join [file dirname [info script]] eco_room.tcl]

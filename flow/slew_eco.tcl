@@ -21,10 +21,81 @@ proc extracted_violations {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $hold}
 }
 
-for {set eco_round 1} {[set found [extracted_violations]] > 0} {incr eco_round} {
+# ECO READS
+# The base nets that the ECO revision's patch reads must take a spare's input and the wire to
+# it within the ECO script's 0.71 ns aim, since a metal-only change resizes nothing. Their
+# drivers are sized up a step at a time until every pin of the net reads at most 0.55 ns
+# (specification, Spare cells). A port's net is followed through its input buffer.
+set ::eco_read_aim 0.55
+proc eco_read_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $::env(SPARE_ECO_READS) {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      if {[set net [$bterm getNet]] eq "NULL"} continue
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^input[0-9]+$} [[$iterm getInst] getName]]} continue
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+      }
+      continue
+    }
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match $name [$inst getName]]} continue
+      incr found
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+    if {!$found} { error "slew ECO: no cell or port $name among the ECO's reads" }
+  }
+  return $nets
+}
+
+proc eco_read_slow {} {
+  set slow {}
+  foreach net [eco_read_nets] {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    if {$worst > $::eco_read_aim} { lappend slow [list $net $worst] }
+  }
+  return $slow
+}
+
+proc eco_read_resize {slow} {
+  set db [ord::get_db]
+  foreach entry $slow {
+    lassign $entry net slew
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(.*)_([0-9]+)$} [[$driver getMaster] getName] -> family drive]} continue
+    set next ""
+    foreach size {1 2 3 4 6 8 12 16} {
+      if {$size > $drive && [$db findMaster ${family}_$size] ne "NULL"} { set next ${family}_$size; break }
+    }
+    if {$next eq ""} {
+      puts [format "Slew ECO: %s reads %.3f ns, and %s has no larger size" [$net getName] $slew [$driver getName]]
+      continue
+    }
+    $driver swapMaster [$db findMaster $next]
+    puts [format "Slew ECO: %s reads %.3f ns, %s sized to %s" [$net getName] $slew [$driver getName] $next]
+  }
+}
+
+for {set eco_round 1} {[set found [expr {[extracted_violations] + [llength [set eco_slow [eco_read_slow]]]}]] > 0} {incr eco_round} {
   if {$eco_round > 4} { error "slew ECO: $found pins or hold still over their limits after four rounds" }
-  puts "Slew ECO: round $eco_round, $found pins over their limits or hold under the margin"
+  puts "Slew ECO: round $eco_round, $found pins over their limits or hold under the margin, [llength $eco_slow] ECO reads over $::eco_read_aim ns"
   global_route -start_incremental
+  eco_read_resize $eco_slow
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -hold -hold_margin -0.001 -setup_margin 0.05
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
