@@ -109,14 +109,18 @@ $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/synth.v $(ECO_BASE)/synth.v $(ECO_BASE)/6_f
 	  || { cat $(ECO_BUILD)/cones.txt; rm -f $@; exit 1; }
 	grep "^ECO cones" $(ECO_BUILD)/cones.txt
 
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/cones.tcl $(ECO_BASE)/6_final.odb eco/eco_layout.tcl
+# The patch is mapped onto the base's spare cells and only metal and vias change. A spare
+# buffer reaches 70% of its reach at the 0.71 ns aim (specification, Spare cells), leaving the
+# rest for routes round the macros; a gate's output reaches 150 um (run 23's ECO wires of
+# 185 um and more broke the aim from X1 drivers).
+ECO_REACH = ECO_REACH_BUF_8=1085 ECO_REACH_BUF_4=660 ECO_REACH_GATE=150 ECO_FULL_GROUPS='port ingress sequence config'
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/cones.tcl $(ECO_BASE)/6_final.odb eco/eco_spares.tcl flow/route_repair.tcl $(FUNC_SDC)
 	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
 	BASE_ODB=$(ECO_BASE)/6_final.odb ECO_PATCH=$(ECO_BUILD)/cones.tcl OUT_DIR=$(ECO_BUILD) \
-	  REPORTS_DIR=$(ECO_BUILD)/reports SDC=$(FLOW_SDC) SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
-	  RC_RULES=$(RC_RULES) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
-	  DONT_USE_CELLS="$(call flow_setting,DONT_USE_CELLS)" FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
-	  $(call layout_script,eco/eco_layout.tcl) > $(ECO_BUILD)/logs/eco_layout.log 2>&1 \
-	  || { tail -30 $(ECO_BUILD)/logs/eco_layout.log; exit 1; }
+	  REPORTS_DIR=$(ECO_BUILD)/reports SDC=$(FUNC_SDC) SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
+	  RC_RULES=$(RC_RULES) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(ECO_REACH) \
+	  $(call layout_script,eco/eco_spares.tcl) > $(ECO_BUILD)/logs/eco_layout.log 2>&1 \
+	  || { grep "^ECO: " $(ECO_BUILD)/logs/eco_layout.log | cut -c1-300; tail -30 $(ECO_BUILD)/logs/eco_layout.log; exit 1; }
 	grep "^ECO: " $(ECO_BUILD)/logs/eco_layout.log | cut -c1-300
 
 # the DEF, netlist and SDC come with the database

@@ -93,14 +93,12 @@ stage = "layout"
 reason = "the flops become scan flops after the floorplan and the chains are stitched by location after the first global placement"
 
 # FROZEN LAYOUT
-# The ECO is laid into the base revision's routed block. The layout tool writes a database that
-# OpenROAD cannot read, so the start is its DEF.
+# The ECO is laid into the base revision's routed block on its spare cells, by metal and vias
+# alone. The layout tool writes a database that OpenROAD cannot read, so the start is its DEF.
 [frozen]
 start = "$base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["met5"]
-except = ["u_ingress.abort_held*", "u_seqctl.voided*"]
-reason = "the held abort flag and CONTROL.voided are the ECO's two new flip-flops, and each adds a sink to the clk tree"
 
 [[goal]]
 figure = "eco_cells"
