@@ -241,7 +241,7 @@ proc item_points {name positions} {
     if {$pin in {RESET_B SET_B}} continue
     if {[lindex $reference 0] eq "base"} {
       set net [base_net [lindex $reference 1]]
-      if {[$net getITermCount] <= 30} { lappend points [base_point $net] }
+      if {[$net getITermCount] <= 30} { lappend points {*}[lrepeat $::base_weight [base_point $net]] }
       continue
     }
     set net [lindex $reference 1]
@@ -261,6 +261,9 @@ proc mean {points} {
        [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 1 }]] / [llength $points]}]
 }
 
+# A base net pulls three times as hard as a new one: a new net's wire can be carried by spare
+# buffers, while a base net's driver must take whatever wire the patch adds to it.
+set base_weight 3
 set positions [dict create]
 set all_points {}
 foreach name [dict keys $items] {
@@ -396,7 +399,7 @@ proc net_distance {net point self} {
 
 proc buffer_tree {net} {
   set nets [list $net]
-  for {set i 0} {$i < [llength $nets] && $i < 200} {incr i} {
+  for {set i 0} {$i < [llength $nets] && $i < 5000} {incr i} {
     foreach iterm [[lindex $nets $i] getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
