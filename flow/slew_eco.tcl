@@ -91,6 +91,28 @@ proc eco_read_resize {slow} {
   }
 }
 
+# SETUP ON EXTRACTED WIRES
+# Repair on estimates left four endpoints under the +0.30 ns of setup slack kept at sign-off
+# (run 24, trial S6: the ingress weight multiplier at +0.255 ns). This session's extraction
+# reads those endpoints 0.15 to 0.25 ns lower than the sign-off does (0.06 against 0.30 ns on
+# the worst), so one round of sizing lifts every endpoint that reads under 0.25 ns here.
+set setup_floor 0.25
+extracted_violations
+if {[worst_slack -max] < $setup_floor} {
+  puts [format "Slew ECO: setup %.3f ns on extracted wires, sized against %.2f ns" [worst_slack -max] $setup_floor]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_floor -sequence sizeup,swap
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  source [file join [file dirname [info script]] route_repair.tcl]
+  repair_antennas -ratio_margin 30
+  detailed_route {*}$::all_args
+  check_antennas
+  global_connect
+}
+
 for {set eco_round 1} {[set found [expr {[extracted_violations] + [llength [set eco_slow [eco_read_slow]]]}]] > 0} {incr eco_round} {
   if {$eco_round > 4} { error "slew ECO: $found pins or hold still over their limits after four rounds" }
   puts "Slew ECO: round $eco_round, $found pins over their limits or hold under the margin, [llength $eco_slow] ECO reads over $::eco_read_aim ns"
