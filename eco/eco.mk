@@ -123,6 +123,22 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/cones.tcl $(ECO_BASE)/6_final.odb eco/eco
 	  || { grep "^ECO: " $(ECO_BUILD)/logs/eco_layout.log | cut -c1-300; tail -30 $(ECO_BUILD)/logs/eco_layout.log; exit 1; }
 	grep "^ECO: " $(ECO_BUILD)/logs/eco_layout.log | cut -c1-300
 
+# The script's judgement must stop a patch whose long wires get no spare buffer: with a gate's
+# reach set beyond the die, the long ECO nets miss the slew aim.
+ECO_LAYOUT_BAD := $(ECO_BUILD)/layout_bad
+.PHONY: eco-layout-bad
+eco-layout-bad: $(ECO_BUILD)/cones.tcl $(ECO_BASE)/6_final.odb
+	@mkdir -p $(ECO_LAYOUT_BAD)/reports
+	@if BASE_ODB=$(ECO_BASE)/6_final.odb ECO_PATCH=$(ECO_BUILD)/cones.tcl OUT_DIR=$(ECO_LAYOUT_BAD) \
+	  REPORTS_DIR=$(ECO_LAYOUT_BAD)/reports SDC=$(FUNC_SDC) SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
+	  RC_RULES=$(RC_RULES) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(ECO_REACH) ECO_REACH_GATE=5000 \
+	  $(call layout_script,eco/eco_spares.tcl) > $(ECO_LAYOUT_BAD)/eco_layout.log 2>&1; then \
+	  echo "the ECO script passed a patch without spare buffers"; exit 1; fi
+	@grep -E "^ECO: (spares used|global routes)" $(ECO_LAYOUT_BAD)/eco_layout.log
+	@grep -Eq "eco: [0-9]+ slew and load violations at 0.71 ns" $(ECO_LAYOUT_BAD)/eco_layout.log \
+	  || { tail -5 $(ECO_LAYOUT_BAD)/eco_layout.log; echo "the ECO script failed for another reason"; exit 1; }
+	@echo "the ECO script stopped the patch without spare buffers, as expected"
+
 # the DEF, netlist and SDC come with the database
 $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.sdc: $(ECO_BUILD)/6_final.odb ;
 
@@ -190,6 +206,8 @@ eco-signoff: eco-layout
 	  || { echo "signoff/vfe_eco.toml lists other power sources than $(ECO_BUILD)/6_final.def"; exit 1; }
 	$(MAKE) --no-print-directory eco-equivalence
 	$(MAKE) --no-print-directory eco-grid-check
+	$(MAKE) --no-print-directory eco-mask-diff
+	$(MAKE) --no-print-directory eco-layout-bad
 	$(MAKE) --no-print-directory eco-scan-flush
 	$(MAKE) --no-print-directory reset-x RESETX_NETLIST=$(ECO_BUILD)/6_final.v
 	$(MAKE) --no-print-directory eco-cycle-equal
@@ -213,6 +231,12 @@ eco-handoff: $(ECO_BUILD)/6_final.gds
 	ls -l $(ECO_HANDOFF)
 
 endif
+
+# MASKS
+# The GDS layers on which the ECO revision differs from the base, for the integration notes.
+.PHONY: eco-mask-diff
+eco-mask-diff: $(ECO_BUILD)/6_final.gds
+	$(PYTHON_EXE) scripts/mask_diff.py $(ECO_BASE)/6_final.gds $< | tee $(ECO_BUILD)/reports/mask_diff.txt | grep -v " same$$"
 
 # POWER GRID
 # met5 is frozen by the sign-off; the supply nets' wiring on the lower layers must be the base's too.

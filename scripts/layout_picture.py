@@ -27,7 +27,8 @@ GROUPS = {
     "flat synthesis logic": "#cfcfcf",
     "added by the layout": "#202020",
 }
-COLOURS = {**UNITS, **GROUPS}
+SPARES = {"spare groups": "#ff00ff"}
+COLOURS = {**SPARES, **UNITS, **GROUPS}
 PHYSICAL = re.compile(r"__(fill|tapvpwrvgnd|decap)_")
 
 # READ THE ROUTED DEF
@@ -101,6 +102,8 @@ if len(macros) != 10 or not cells:
 
 # Flat synthesis keeps the unit name on registers only, and its other cells are numbered.
 def group_of(name):
+    if name.startswith("spare_"):
+        return "spare groups"
     first = re.split(r"[./]", name)[0]
     if first in UNITS:
         return first
@@ -133,6 +136,19 @@ for name, box in cells:
     counts[group] += 1
 for group, count in counts.items():
     print(f"{group:22} {count:6} cells")
+
+# Spare cells are a few microns wide, so each group is framed as well.
+spare_groups = {}
+for name, box in cells:
+    match = re.fullmatch(r"spare_(.+)_(\d+|tie)", name)
+    if match:
+        spare_groups[match.group(1)] = spare_groups.get(match.group(1), box) + box
+for box in spare_groups.values():
+    outer = box.enlarged(12 * (die.width() + 2 * MARGIN) / WIDTH, 12 * (die.width() + 2 * MARGIN) / WIDTH)
+    inner = outer.enlarged(-3 * (die.width() + 2 * MARGIN) / WIDTH, -3 * (die.width() + 2 * MARGIN) / WIDTH)
+    ring = db.Region(outer.to_itype(picture.dbu)) - db.Region(inner.to_itype(picture.dbu))
+    top.shapes(layers["spare groups"]).insert(ring)
+print(f"{len(spare_groups)} spare groups framed")
 
 # LABELS
 pixel = (die.width() + 2 * MARGIN) / WIDTH
