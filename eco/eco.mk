@@ -2,6 +2,7 @@
 # The ECO revision is the frozen base RTL with eco/vfe_eco.patch applied. It is built in a folder
 # of its own by the base rules, run again with that folder as BUILD.
 ECO_BUILD := build/vfe_eco
+include tools/eco_route.mk
 ECO_PATCH := eco/vfe_eco.patch
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vfe_eco.json"))["files"]))')
 
@@ -114,7 +115,7 @@ $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/synth.v $(ECO_BASE)/synth.v $(ECO_BASE)/6_f
 # rest for routes round the macros; a gate's output reaches 150 um (run 23's ECO wires of
 # 185 um and more broke the aim from X1 drivers).
 ECO_REACH = ECO_REACH_BUF_8=1085 ECO_REACH_BUF_4=660 ECO_REACH_GATE=150 ECO_FULL_GROUPS='port ingress sequence config'
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/cones.tcl $(ECO_BASE)/6_final.odb eco/eco_spares.tcl flow/route_repair.tcl $(FUNC_SDC)
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/cones.tcl $(ECO_BASE)/6_final.odb eco/eco_spares.tcl flow/route_repair.tcl $(FUNC_SDC) tools/eco_route.mk
 	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
 	BASE_ODB=$(ECO_BASE)/6_final.odb ECO_PATCH=$(ECO_BUILD)/cones.tcl OUT_DIR=$(ECO_BUILD) \
 	  REPORTS_DIR=$(ECO_BUILD)/reports SDC=$(FUNC_SDC) SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \

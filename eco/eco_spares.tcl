@@ -606,7 +606,9 @@ puts [format "ECO: global routes: %d slew and load violations at %.2f ns, setup 
   [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] $slew_aim [worst_slack -max]]
 
 # DETAILED ROUTE
-set ::all_args [list -output_drc $reports/5_route_drc.rpt -verbose 1]
+# The router's own antenna cure adds cells, so the tool's setting that keeps it off comes with
+# the tool's make include (ECO_ROUTE_ARGS).
+set ::all_args [list -output_drc $reports/5_route_drc.rpt -verbose 1 {*}$::env(ECO_ROUTE_ARGS)]
 detailed_route {*}$::all_args
 uplevel #0 [list source [file join [file dirname [info script]] .. flow route_repair.tcl]]
 
