@@ -96,7 +96,7 @@ $(eval $(call layout_stage,3_5_place_dp,$(BUILD)/3_4_place_resized.odb,flow/gap_
 $(eval $(call layout_stage,4_1_cts,$(BUILD)/3_5_place_dp.odb $(SDC_FILES),flow/clock_tree.tcl flow/clock_structure.tcl flow/plan.tcl flow/unit_labels.tcl flow/post_tree.tcl flow/scan_restitch.tcl flow/clock_balance.tcl flow/macro_pins.tcl flow/macro_clock_skew.tcl,do-4_1_cts do-4_cts))
 $(eval $(call layout_stage,5_1_grt,$(BUILD)/4_1_cts.odb,flow/route_layers.tcl flow/unit_labels.tcl flow/antennas.tcl flow/size_recovery.tcl,do-5_1_grt))
 $(eval $(call layout_stage,5_2_route,$(BUILD)/5_1_grt.odb,flow/route_repair.tcl,do-5_2_route))
-$(eval $(call layout_stage,5_3_fillcell,$(BUILD)/5_2_route.odb,flow/slew_eco.tcl flow/clock_pin_diodes.tcl flow/clock_pin_antennas.tcl flow/route_repair.tcl,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call layout_stage,5_3_fillcell,$(BUILD)/5_2_route.odb,flow/slew_eco.tcl flow/clock_trim.tcl flow/clock_pin_diodes.tcl flow/clock_pin_antennas.tcl flow/route_repair.tcl,do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call layout_stage,6_final,$(BUILD)/5_3_fillcell.odb,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
 # The flow's GDS carries pin shapes on datatype 16 only; the rule decks read them on 20.

@@ -91,6 +91,27 @@ proc eco_read_resize {slow} {
   }
 }
 
+# CLOCK TRIM
+# Clock cells below the trunk are resized on extracted wires until the register arrivals on clk
+# spread by at most 0.36 ns here, under the sign-off's 0.4 ns skew target (flow/clock_trim.tcl).
+# The resized cells are legalized and their nets routed again; the setup and hold rounds below
+# then see the new clock arrivals.
+source [file join [file dirname [info script]] clock_trim.tcl]
+extracted_violations
+global_route -start_incremental
+set trimmed [clock_trim 0.36 0.20 0.40 20]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental
+if {[llength $trimmed]} {
+  detailed_route {*}$::all_args
+  source [file join [file dirname [info script]] route_repair.tcl]
+  repair_antennas -ratio_margin 30
+  detailed_route {*}$::all_args
+  check_antennas
+  global_connect
+}
+
 # SETUP ON EXTRACTED WIRES
 # Repair on estimates left four endpoints under the +0.30 ns of setup slack kept at sign-off
 # (run 24, trial S6: the ingress weight multiplier at +0.255 ns). This session's extraction
@@ -98,6 +119,8 @@ proc eco_read_resize {slow} {
 # the worst), so one round of sizing lifts every endpoint that reads under 0.25 ns here.
 set setup_floor 0.25
 extracted_violations
+lassign [trim_spread [trim_registers]] spread - - low high
+puts [format "Clock trim: after routing, %.3f to %.3f ns, spread %.3f ns" $low $high $spread]
 if {[worst_slack -max] < $setup_floor} {
   puts [format "Slew ECO: setup %.3f ns on extracted wires, sized against %.2f ns" [worst_slack -max] $setup_floor]
   global_route -start_incremental
