@@ -10,7 +10,10 @@ arithmetic, E1 to E5 from a reading of the ECO revision's specification, and
 F8 to F11 from a reading of the 1.59:1 floorplan's comparison of
 arrangements, each against the requirements alone. V1 to V4 and E6 to E8 are
 the verification gaps that release 1.1 left open, each closed by a check that
-was seen to fail on a planted fault (the sign-off's fault table).
+was seen to fail on a planted fault (the sign-off's fault table). M1 to M5
+come from a reading of the plan's spare-cell section for the metal-only ECO,
+against the requirements, the plan and the released design; run 24 lays out
+that plan.
 
 .. list-table::
    :header-rows: 1
@@ -383,6 +386,64 @@ was seen to fail on a planted fault (the sign-off's fault table).
        ``clk`` and ``ring_clk`` cycle.
      - ``make eco-cycle-equal`` in ``make ci`` and ``make eco-signoff``; fault
        ``eco_ready_count_top``; run 18.
+   * - M1
+     - serious
+     - Spares grouped only at the accumulator ports: the flag is detected and
+       held in ingress and read back through the configuration registers,
+       far from the sequence control, so the ECO would pull ``chan_user[1]``
+       east or borrow flops far from it, with no spare buffers on the way.
+     - Sites found from the ECO's cones (``flow/spares.tcl``): full groups
+       at the ``chan_user[1]`` pin, the ingress count, ``u_seqctl`` and the
+       bridge registers, buffer groups on the lines between them, a grid
+       elsewhere (specification, Spare cells).
+     - Run 24: the patch's 22 cells on spares of the full groups, and 9
+       spare buffers on its long wires, each spare with its distance from
+       the logic it serves (trial E7); the ECO's slew and setup on its own
+       extraction and at sign-off.
+   * - M2
+     - serious
+     - Spare flops of the design's own type on an existing leaf: near the
+       accumulator ports nearly every leaf is gated, so a held flag would
+       clock only in that gate's load cycles, or lack the main reset, and
+       the scan flush would not see it.
+     - Spare flops are ``sdfrtp_1`` with the reset tied inactive, inserted on
+       the free-running ``clk`` before the tree and stitched into the chains,
+       two at the ingress count, ``u_seqctl`` and the bridge registers.
+     - Run 24: sign-off ``rtl`` and ``equiv`` on the ECO, ``frozen`` with
+       ``clock_tree`` kept and no exception, and the scan flush of both
+       revisions.
+   * - M3
+     - serious
+     - A metal-only change can add no diode, the router's antenna repair
+       adds them, and met3 and met4 in the channel are full, so an ECO net
+       over its ratio would fail ``antenna`` or break ``base_layers``.
+     - Each group holds unconnected diodes, and the ECO script hooks the
+       nearest free one to a net over its ratio; the router's repair is not
+       called.
+     - Run 24: sign-off ``antenna`` and ``frozen`` (``base_layers``) on the
+       ECO. On trial E7 one touched net (the input of ``spare_ingress_12``) went
+       over its ratio and took the ingress group's spare diode 4 um away.
+   * - M4
+     - serious
+     - A metal-only ECO cannot resize or legalize, and the sign-off's
+       extraction read 0.756 ns on ECO pins that the layout tool read under
+       0.75 ns (run 15), so a spare chain sized to 0.75 ns fails
+       ``electrical``.
+     - The spare buffers' reach and spacing are derived at the 0.71 ns aim
+       (``make spare-plan``), the slew ECO holds the nets that the patch
+       reads at 0.55 ns, and the script stops with the failing pins listed.
+     - Run 24: sign-off ``electrical`` and ``slack`` on the ECO; trials E1 to
+       E4 stopped with their failing pins listed, and ``make
+       eco-layout-bad`` stops on its planted case.
+   * - M5
+     - serious
+     - Falling back to release 1.3's script on the new base: the room beside
+       ``u_seqctl`` is full of fixed spares, so new cells land further out
+       and need more buffers than the 98 of run 23.
+     - The fallback maps onto spares first and adds only what they lack,
+       within 200 cells added or moved.
+     - Not needed: the metal-only ECO met every target (run 24), so no
+       fallback was written or run.
 
 The review checked these and found them sound: about 8,450 cycles an emission against
 8,700 (which V1 later showed for every delay table of a line in the record, and not for register settings that describe no line); correlation reads in the slots the lanes leave free; the lanes'

@@ -117,27 +117,22 @@ on different leaves:
 
    * - Chains
      - Clock
-     - Base revision
-     - ECO revision
-   * - 1
+     - Both revisions
+   * - 0
      - ``clk``
      - 1,524
-     - 1,525 (``u_ingress.abort_held`` added)
-   * - 0, 3 to 6
+   * - 1 to 6
      - ``clk``
-     - 1,524 each
-     - 1,524 each
-   * - 2
-     - ``clk``
-     - 1,524
-     - 1,525 (``u_seqctl.voided`` added)
+     - 1,525 each
    * - 7
      - ``ring_clk``
      - 576
-     - 576
+
+The ``clk`` chains hold the six spare flops of the base. The ECO revision
+takes two of them for its flags, so its chains are the base revision's.
 
 These lengths are those of the final blocks (``make scan-flush`` and ``make
-eco-scan-flush``, runs 16 and 17). In shift mode both clocks run at 40 ns with
+eco-scan-flush``, run 24). In shift mode both clocks run at 40 ns with
 ``scan_en`` and ``test_mode`` at 1. No chain ends on a synchronizer's first
 stage. In functional operation ``scan_out`` shows the last flip-flop of each
 chain.
@@ -173,25 +168,31 @@ output port in every cycle over the base bench's eleven runs (``make
 eco-cycle-equal``, run 20).
 
 The ECO revision is the base RTL with ``eco/vfe_eco.patch`` applied by
-``make eco-rtl``. It is laid into the base revision's routed database by
-``eco/eco_layout.tcl`` (``make eco-layout``), not by a new place and route:
+``make eco-rtl``. From release 1.4 on the base carries spare cells, and
+``eco/eco_spares.tcl`` (``make eco-layout``) lays the ECO on them by metal and
+vias alone: every cell of the base, fill included, keeps its place, and the
+sign-off's frozen check keeps the base layers (specification, Spare cells).
+Up to release 1.3 the ECO added cells and needed new base masks.
+
+The masks that differ between the two revisions (``make eco-mask-diff``, run
+24) are li1, mcon, met1, via, met2, via2, met3, via3 and met4. Every layer
+below li1, via4 and met5 are the base revision's.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ECO revision (run 17)
+     - ECO revision (run 24)
    * - gates and flip-flops of the patch, by synthesis
      - 11 gates, 2 flip-flops (``make eco-count``)
-   * - cells added to the layout
-     - 44 by the script: the patch's 21 gates and 2 scan flip-flops, 15 slew
-       buffers, 5 antenna load cells and an antenna diode (43 by the
-       sign-off's count)
-   * - cells removed, resized or moved
-     - 0
+   * - spare cells used
+     - 20 gates and 2 flip-flops for the patch, 9 buffers for long wires and
+       one antenna diode
+   * - cells added, removed, resized or moved
+     - 0 (sign-off ``frozen``)
    * - new flip-flops
-     - ``u_ingress.abort_held`` on a leaf of clock tap 2 in chain 1,
-       ``u_seqctl.voided`` on a leaf of clock tap 3 in chain 2
+     - none: the two flip-flops are spare flops of the base, already on its
+       clock taps and scan chains
    * - supply wiring
      - the base revision's on met1 to met5 (``make eco-grid-check``)
    * - equivalence
@@ -201,4 +202,4 @@ The ECO revision is the base RTL with ``eco/vfe_eco.patch`` applied by
 ``make handoff`` writes both revisions' views, the base into
 ``build/vfe/handoff`` and the ECO into ``build/vfe_eco/handoff``: GDS, abstract
 LEF, netlist, Liberty and SPEF at the slow and fast corners, the SDC of each
-mode and the routed database (``vfe.odb``). The ECO's timing is in runs/17.
+mode and the routed database (``vfe.odb``). The ECO's timing is in runs/24.

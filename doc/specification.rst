@@ -608,6 +608,19 @@ clock port, the gates, the registers and the macros by query:
   arrivals at its port's pin flops (the whole macro's, where the RTL holds the
   port deselected), within 700 um of the pin or, failing that, the nearest
   such net further out.
+- After routing, ``flow/clock_trim.tcl`` resizes clock cells below the trunk
+  (delay pads, clock gates and the builder's buffers) on the layout's own
+  extraction, one at a time, until the register arrivals on ``clk`` spread by
+  at most 0.36 ns there, and the resized cells' nets are routed again. The
+  balance works on estimated wires: on run 24's base without the trim the
+  window-slot branches behind the west gate feed gained 0.49 ns from estimate
+  to extraction and tap 2's free branch 0.22 ns, because the arm that feeds
+  the slots drives 1,340 um of routed wire with 0.56 ns of slew against 0.42
+  estimated, and the sign-off's skew read 0.444 ns. A resize keeps the wires
+  that it is timed with, so its effect is read from the extraction itself;
+  each one must keep the clock pins' and the driven net's slew within their
+  present values or 0.20 and 0.40 ns. The trunk (root, arms and gate feeds)
+  and any cell that also clocks a macro are left as they are.
 
 The targets follow from the floorplan. The clock pin stands over the pin gap
 about 850 um above the trunk line, which runs in the middle of the 343 um
@@ -656,8 +669,9 @@ The builder's own tree misses both targets on this floorplan, because its
 clusters follow the long narrow sections and its top levels come down the pin
 gap to registers up to 1,400 um away. On that placement the designed
 structure met both and left 0.18 ns more setup slack, so it stays. On the
-signed-off layout of run 23 it gives 3.35 ns and 0.34 ns, both under their
-targets. The builder builds the trees behind the gates first, 0.33 to 1.35 ns
+signed-off layout of run 23 it gave 3.35 ns and 0.34 ns, both under their
+targets; on run 24's, with spare cells and the trim after routing, 3.30 ns and
+0.376 ns (3.28 ns and 0.444 ns without the trim). The builder builds the trees behind the gates first, 0.33 to 1.35 ns
 deep where a gate's registers are spread, and brings each tap's free
 registers to the time of its gated branches; the balance then pads the other
 branches up to the latest ones. Feeding the gates that span one to two slices
@@ -894,14 +908,98 @@ We also weighed two ways of placing the units by the data flow:
   top level, so regions on modules would first need the swap to keep each
   flop in its module. With no region in use, synthesis stays flat.
 
-ECO room
-~~~~~~~~
+Spare cells
+~~~~~~~~~~~
 
-The ECO adds fewer than 60 gates and two flops beside ``u_seqctl``. Every
-legalization pads the cells of ``u_seqctl`` by four sites each side
-(``flow/eco_room.tcl``), which keeps about 10 um2 free beside each of its
-cells, 310 um2 in all (31 cells in run 16), room for about 55 small gates. The
-ECO on run 16 placed its 44 cells there and along the wire from ingress.
+The ECO revision may be approved after the base layers have gone to masks, so
+the base carries spare cells and the ECO is laid on them by metal and vias
+alone. The spares are placed after the first global placement by
+``flow/spares.tcl``, which finds its sites by query. Every spare is fixed,
+dont_touch (the flops from the tree on), and kept out of repair, resizing and
+size recovery. Inputs are tied to the group's own tie cell, outputs are open,
+and the antenna diodes are unconnected.
+
+The ECO's cones decide the sites (run 24). The flag arrives on the west edge
+and is tested against the ingress count about 670 um east of it, the held
+flag acts at ``u_seqctl`` beside the accumulator ports, and ``CONTROL.voided``
+is read back through the bridge registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site
+     - Found from
+     - Place in run 24 (um)
+   * - port
+     - the pin of ``chan_user[1]``
+     - (0, 690)
+   * - ingress
+     - the registers ``u_ingress.beat_count*``
+     - (669, 879)
+   * - sequence
+     - the registers ``u_seqctl.*``
+     - (961, 583)
+   * - config
+     - the registers ``u_bridge.*``
+     - (874, 967)
+
+Each site holds a full group: one of each gate kind that the ECO netlist uses
+(``and4``, ``and3``, ``nand4``, ``o32a``, ``or3``, ``o21ai``, ``and2``,
+``a21oi``, ``nor2b``, ``a31o``), three ``nand2``, two ``nor2`` and two
+inverters, which also make the two-input gates of each polarity that a late
+fix needs, a ``mux2``, two ``buf_8`` for long wires, two asynchronous-reset
+scan flops (``sdfrtp_1``), two diodes and a tie cell. The group at the port
+takes no flop, because the west edge's leaves are the tree's latest and the
+ingress group stands within reach.
+
+The spare flops are the kind that the ECO's two flops map to. Their reset is
+tied inactive, their data input tied low and their scan enable on
+``scan_en``. They are inserted on the free-running ``clk`` before the tree, so
+they are sinks of its taps, and the scan stitching takes them into the chains
+like any other flop.
+
+The reach of a spare buffer is the longest wire that it drives into the next
+spare buffer with the far end at the ECO script's 0.71 ns aim, at ss, from an
+input at the aim, with wires priced as the flow prices them (``make
+spare-plan``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Reach (um)
+     - Delay a hop (ns)
+   * - ``buf_4``
+     - 950
+     - 0.96
+   * - ``buf_8``
+     - 1,560
+     - 0.94
+
+Buffer groups (two ``buf_4``, a diode and a tie cell) stand on the straight
+line between sites, no more than 470 um apart, under half a ``buf_4``'s reach. A net
+that leaves the route anywhere then finds a buffer within a quarter reach,
+and the other half of the reach is left for the detours round the macros and
+the sign-off extraction's higher reading.
+
+A spare taken for a fix that is not yet known adds the wire there and back.
+Driven by a ``nand2_2``, a detour of 460 um adds 0.54 ns at ss, within a tenth
+of the period, and ends at the aim. A point half a pitch from a grid site in
+x and y lies a pitch away, so the grid's pitch is 230 um. Each grid group holds
+a ``nand2_2``, a ``nor2_2``, an ``inv_2``, a ``buf_4``, a diode and a tie cell.
+
+On the signed-off base (run 24) the plan gives 46 groups: four full groups
+(98 cells), three buffer groups (12) and 39 grid groups (234), 344 cells and
+2,003 um2 of cell area, about 0.3% of the block's, with about 1 nW of leakage
+in the typical Liberty. The six spare flops are clocked, so the sign-off's
+power analysis gives the spares 0.023 mW, nearly all at those flops' clock
+pins.
+
+The base nets that the patch reads keep drivers that can take a spare's pin.
+The slew ECO sizes their drivers up until every pin of the net reads at most
+0.55 ns, which leaves 0.16 ns of the 0.71 ns aim for the new pin and its wire
+(``SPARE_ECO_READS`` in ``flow/config.mk``, from the cones of the release 1.3
+ECO).
 
 Power grid
 ----------
@@ -969,6 +1067,10 @@ because repair also buffered paths that had already met. No padding is placed
 and no function is cut to come nearer. Under the library's own 1.5 ns slew
 limit the placement stage would add about 2,500 fewer repeaters, but the
 0.75 ns limit holds every pin, the SRAM pins' stand-in included.
+
+From release 1.4 the base also carries 344 spare cells (Spare cells), which
+``make buffer-census`` counts as a class of their own: the signed-off base of
+run 24 places 49,560 cells.
 
 RTL freeze
 ----------
@@ -1353,6 +1455,7 @@ fewer than 60 gates and two flip-flops. The flag comes from input ports with
 therefore stand near ingress, so that the long wire to the sequence control
 starts at a flip-flop, and its clear has the whole cycle to come back.
 
-Both flip-flops go on existing scan chains, which the layout ECO chooses, so
-those chains are longer than in the base revision. The chain lengths of the
-ECO revision are given with the hand-off in the integration notes.
+Both flip-flops are spare flops of the base, already links of its scan chains
+and sinks of its clock taps, so the ECO revision's chains and clock tree are
+the base revision's. The ECO revision is laid on the base's spare cells by
+metal and vias alone (Spare cells above).

@@ -56,3 +56,10 @@ run,netlist,settings,stage reached,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 23e,frozen RTL,as 23d with a setup margin of 0.10 ns from placement on (trial K17),GDS; sign-off slack electrical clocks power antenna only: antenna FAIL (u_acc3 addr0[0] ratio 1085 against 400); clock 3.161 and 0.364 ns; 112.23 mW; not kept,+0.133,0.00,+0.048,0,0,,2433.4 x 1528.6,23_insertion_and_size_recovery.rst
 23f,frozen RTL,as 23d without the recovery after the tree and with size recovery on global routes (trial K18),GDS and ECO; sign-off slack electrical clocks power antenna placement: PASS on the base (clock 3.342 and 0.356 ns; 112.02 mW); the ECO left +0.095 ns of shift-mode recovery slack; not kept,+0.317,0.00,+0.007,0,0,630046,2433.4 x 1528.6,23_insertion_and_size_recovery.rst
 23,frozen RTL,as 23d with size recovery on global routes (trial K19; commit 7609696),GDS and whole sign-off from a clean checkout: SIGNOFF PASS (base 30 and ECO 31); clock 3.354 and 0.343 ns; 112.07 mW,+0.326,0.00,+0.006,0,0,632006,2433.4 x 1528.6,23_insertion_and_size_recovery.rst
+24a,frozen RTL,spare cells after the first global placement; ECO room removed (trial S2),GDS; sign-off antenna electrical slack clocks power placement structure: PASS; not kept,+0.290,0.00,,0,0,,2433.4 x 1528.6,24_spare_cells.rst
+24b,frozen RTL,as 24a with the config site on the bridge registers and a setup margin of 0.10 ns (trial S3),GDS; seven partial checks PASS; skew 0.448 ns; not kept,+0.298,0.00,,0,0,,2433.4 x 1528.6,24_spare_cells.rst
+24c,frozen RTL,as 24b without a flop in the port group (trials S4 and S5),GDS; slack and clocks PASS; skew 0.379 ns; setup under the kept +0.30; not kept,+0.266,0.00,,0,0,,2433.4 x 1528.6,24_spare_cells.rst
+24d,frozen RTL,as 24c with the setup margin back at 0.05 ns (trial S6) and the metal-only ECO (trials E1 to E5),GDS and ECO; ECO partial sign-off PASS with frozen base_layers; base setup under the kept +0.30; not kept,+0.255,0.00,,0,0,,2433.4 x 1528.6,24_spare_cells.rst
+24e,frozen RTL,as 24d with one sizing round on extracted wires (trial S7; commit 22df41e) and ECO trial E6,GDS and whole sign-off from a clean checkout: SIGNOFF PASS (base 30 and ECO 31); skew 0.444 ns over its 0.4 ns target; not kept,+0.375,0.00,+0.013,0,0,628349,2433.4 x 1528.6,24_spare_cells.rst
+24f,frozen RTL,as 24e with the balance's skew share at 0 (trial S8),GDS; slack and clocks: skew 0.480 ns and latency 3.355 ns; not kept,,,,0,0,,2433.4 x 1528.6,24_spare_cells.rst
+24,frozen RTL,as 24e with the clock trim on extracted wires after routing (trial S9) and the ECO's 0.005 ns setup allowance (trial E7; commit 2cb6871),GDS and whole sign-off from a clean checkout: SIGNOFF PASS (base 30 and ECO 31; metal-only ECO with 0 cells added or moved and base_layers frozen); clock 3.297 and 0.376 ns; 111.84 mW,+0.375,0.00,+0.015,0,0,628333,2433.4 x 1528.6,24_spare_cells.rst
