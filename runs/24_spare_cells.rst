@@ -320,6 +320,11 @@ With the release bars, in the same clone::
 
   signoff run signoff/vfe.toml --release      ...  PASS  record  18 of 18 items passed
                                                    SIGNOFF PASS vfe: 31 passed; not applicable: frozen, rebuilt, levels
+  signoff run signoff/vfe_eco.toml --release  ...  PASS  record  19 of 19 items passed
+                                                   SIGNOFF PASS vfe_eco: 32 passed; not applicable: rebuilt, levels
+
+``make ci`` passed on a clean clone of commit 8c03a4a with an empty HOME, in
+about ten minutes.
 
 What was not checked
 --------------------

@@ -12,7 +12,7 @@ sequence.
 
 ![Routed layout of the base revision (make picture): the four 512x32 in the north band, the accumulators in the south band, the straight channel between them and the pocket under u_acc0 between the sample store's read ports. Cells are coloured by unit; grey cells are synthesis logic without a unit name, black cells were added by the layout, and the 46 spare-cell groups are framed in magenta.](doc/layout.png)
 
-**Release 1.4 (being declared).** The base revision carries 344 spare cells in 46 groups
+**Release 1.4.** The base revision carries 344 spare cells in 46 groups
 (2,003 um2 and 0.023 mW, the clock pins of six spare flops): full groups beside the flag's pin, the
 ingress count, the sequence control and the bridge registers, buffer groups on
 the lines between them and a grid at a 230 um pitch (specification, Spare
@@ -29,9 +29,10 @@ places 49,560 cells (48,901 in release 1.3), with 628,333 um2 of cells
 SIGNOFF_ARGS=--record` on a clean checkout of commit 2cb6871 rebuilt both
 revisions and gave SIGNOFF PASS on each: base 30 checks passed, ECO
 31 with its frozen check. With the release bars (`signoff run
---release`) the base gives SIGNOFF PASS, its record check included (31
-passed); the ECO revision's release run follows, and release 1.4 is declared
-once it passes. The commits after 2cb6871 change documents and records only.
+--release`) each gives SIGNOFF PASS, its record check included (base 31
+passed, ECO 32), and `make ci` passed on a clean clone with an empty HOME.
+Release 1.4 is the commit that records these figures; the commits after
+2cb6871 change documents and records only.
 The previous release, 1.3, is commit 3bb7873 (built from 7609696), and stays
 buildable from its commit; release 1.2 is 0404418, release 1.1 fdde9c4 and
 release 1.0 202e967.
