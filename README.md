@@ -31,8 +31,8 @@ revisions and gave SIGNOFF PASS on each: base 30 checks passed, ECO
 31 with its frozen check. With the release bars (`signoff run
 --release`) each gives SIGNOFF PASS, its record check included (base 31
 passed, ECO 32), and `make ci` passed on a clean clone with an empty HOME.
-Release 1.4 is the commit that records these figures; the commits after
-2cb6871 change documents and records only.
+Release 1.4 is commit c3b203f, which records these figures; the commits
+after 2cb6871 change documents and records only.
 The previous release, 1.3, is commit 3bb7873 (built from 7609696), and stays
 buildable from its commit; release 1.2 is 0404418, release 1.1 fdde9c4 and
 release 1.0 202e967.
