@@ -115,7 +115,7 @@ check and both simulation checks, each with its failing case.
 
 | Target | What it does |
 |---|---|
-| `make gds` | synthesis, floorplan, placement, clock structure and tree, routing, slew and hold ECO, fill and the GDS of the base revision |
+| `make gds` | synthesis, floorplan, placement with the spare cells, clock structure and tree, routing, clock trim, slew and hold ECO, fill and the GDS of the base revision |
 | `make signoff` | `make gds`, the check that the sign-off's power sources are the final DEF's, the base's scan flush, reset check, layout figures, whole sign-off and timing record, then the same for the ECO revision (`make eco-signoff`) |
 | `make eco-layout` | the ECO's RTL, synthesis and the scripted metal-only ECO on the spare cells of the base's routed database |
 | `make spare-plan` | the spare buffers' reach, the spare grid's pitch and the spare groups of the placed base with their area and leakage |
@@ -132,14 +132,16 @@ check and both simulation checks, each with its failing case.
   itself reads +0.250 ns there. Where the base is under the kept +0.30 ns the
   script only asks that the ECO be no worse than the base, less 0.005 ns of
   coupling noise from the rerouted neighbours (run 24, trial E7: a base path
-  without an ECO pin read 0.001 ns less); the sign-off's `slack` on the ECO
-  revision holds the +0.30 ns. The fallback that adds cells where the spares
+  without an ECO pin read 0.001 ns less); the sign-off's `slack` check itself
+  asks only for no negative slack, and the +0.30 ns kept stands on its figure
+  for the ECO revision, +0.375 ns. The fallback that adds cells where the spares
   lack them was not needed and is not written.
 - The spares serve this ECO and a late fix of a few gates: four full groups,
   three buffer groups and a grid of 39 small groups at a 230 um pitch. A fix
   that needs more of one kind than a group holds, a flop away from the three
   sites that have them, or a strong driver elsewhere than the full groups'
-  `buf_8`, would need new base masks. The six spare flops are clocked every
+  `buf_8`, could not be laid by metal alone; no second patch was tried on
+  them. The six spare flops are clocked every
   cycle (0.023 mW in all).
 - The clock trim after routing works on the layout's own extraction, which
   read the skew 0.029 ns under the sign-off (0.347 against 0.376 ns, run 24);
