@@ -314,7 +314,7 @@ that plan.
        delay slope of at most 16 samples a point within which the 8,700
        cycles hold. The RTL is unchanged. The Throughput section then bounds
        every table of lines in the 1,024-sample record to W of at most 264
-       (8,560 cycles an emission), with 263 and 8,544 at the steepest, 16.24
+       (8,561 cycles an emission), with 263 and 8,544 at the steepest, 16.24
        samples a point, so the 8,700 hold for every real line. The interface
        states the steeper register settings, which describe no line, as an
        integration rule at up to 16,392 cycles.

@@ -142,7 +142,7 @@ Channel rate
 
 The block takes an emission in at most 8,700 cycles, the front end's rate,
 for every delay table of lines of the image whose delays lie in the
-1,024-sample record: at most 8,560 cycles, and 8,544 at the steepest such
+1,024-sample record: at most 8,561 cycles, and 8,544 at the steepest such
 table (specification, Throughput). The register ring also accepts
 ``DELAY_STEP`` values and seeds that describe no line, such as segments that
 jump back. The block then holds ``chan_ready`` low for up to 271 cycles before

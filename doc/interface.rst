@@ -25,7 +25,8 @@ output comes straight from a flip-flop.
      - in
      - 1
      - north
-     - main clock, 82.5 MHz
+     - main clock, 82.5 MHz; functional operation at a slower ``clk`` is not
+       supported
    * - ``rst_n``
      - in
      - 1
@@ -156,13 +157,14 @@ channel was beamformed still completes and is correlated with the contents its
 set already held.
 
 ``chan_ready`` is low while the main domain is in reset, while ``CONTROL.accept``
-is 0, while both channel buffers of the sample store are in use, and while the
+is 0, while both channel buffers of the sample store are in use, while the
 beamformer waits for the correlator at a change of accumulator set (see
-Sequences). Beats are never lost once accepted.
+Sequences), and for one cycle after a beat with ``chan_user[0]`` arrives at a
+count other than 0. Beats are never lost once accepted.
 
 The block keeps up with the front end's 8,700 cycles an emission for every
 delay table of lines of the image whose delays lie in the 1,024-sample record.
-Such a table takes at most 8,560 cycles an emission from a source that offers
+Such a table takes at most 8,561 cycles an emission from a source that offers
 a beat in every cycle, and the steepest of them, 16.24 samples a point, takes
 8,544 (run ``test=steep``). The specification's Throughput section derives
 these figures.
@@ -267,13 +269,14 @@ cycle, after a complete packet, or after a ring reset is a header.
      - set to 1 by the node that carried the packet out
    * -
      - 14
-     - set to 1 by that node when it reports an error
+     - written by that node: 1 when it reports an error, 0 otherwise
    * -
      - 13:0
      - forwarded unchanged
 
 A packet for this node leaves with status bit 15 set. It also leaves with bit
-14 set, and is not carried out, when:
+14 set, and is not carried out, when its header comes right after a ring reset
+(see Resets) or when:
 
 - the address is not in the register map, or is a read-only register and the
   packet writes it;
@@ -285,7 +288,8 @@ A packet for this node leaves with status bit 15 set. It also leaves with bit
 - it is a write and the write FIFO is full;
 - it is a read whose data did not return before the data word left.
 
-The data word of a read with an error leaves as 0. With ``clk`` at 82.5 MHz a
+The data word of a read with an error leaves as 0, unless the error is a main
+reset seen only after the data word has left. With ``clk`` at 82.5 MHz a
 read returns well within the node latency, so the last case does not occur in
 normal operation.
 
@@ -358,7 +362,7 @@ addresses are word addresses.
      - ``RESULTS``
      - R
      - 0
-     - result words sent since reset, wrapping
+     - result words taken on ``res_data`` since reset, wrapping
    * - 0x0020
      - ``IDENT``
      - R
@@ -405,10 +409,10 @@ synchronizer on its own clock. ``test_mode`` bypasses both synchronizers.
 
 Main reset alone (``rst_n`` low):
 
-- ``chan_ready`` and ``res_valid`` are low from the cycle after ``rst_n``
-  falls until two ``clk`` cycles after it rises. ``chan_ready`` can be high in
-  the first cycle after that, and a beat offered then is accepted (and dropped
-  unless it carries ``chan_user[0]``).
+- ``chan_ready`` and ``res_valid`` fall with ``rst_n`` and stay low until two
+  ``clk`` cycles after it rises. ``chan_ready`` can be high in the first cycle
+  after that, and a beat offered then is accepted (and dropped unless it
+  carries ``chan_user[0]``).
 - Every register, counter and FIFO of the main domain returns to its default.
   Accumulator sets, sample store and delay table keep their contents. The
   first sequence after reset gives no results.
@@ -421,11 +425,16 @@ Main reset alone (``rst_n`` low):
 - A write is flagged with an error if the main domain is seen in reset at any
   time from its header until its status word leaves. A write carried out just
   before such a reset is flagged too, so a flagged write must be repeated.
+  At 82.5 MHz every write is carried out before its status word leaves, so a
+  write that leaves without the flag has been carried out.
 
 Ring reset alone (``ring_rst_n`` low):
 
 - ``ring_out_valid`` is low while the ring domain is in reset and stays low
   for the 12 cycles after it, so the words that were in the node are lost.
+- A packet for this node whose header arrives in the first ``ring_clk`` cycle
+  after the ring domain leaves reset is answered with the error flag and not
+  carried out, because the node has not yet seen the main domain's state.
 - The main domain goes on unchanged, with its configuration. Writes still in
   the write FIFO, and a read in progress, are dropped. A write that the main
   side popped before it learned of the ring reset, at most three ``clk``

@@ -366,7 +366,7 @@ ingress. In a steady stream of equal channels:
    * - 242 to 271
      - channel pairs, the second started back to back
      - up to W - 241, then alternating and adding up to W - 241 a pair
-     - 16 (W + 271)
+     - 16 (W + 271), and up to W - 263 more at a sequence end
    * - 272 to 512
      - beamformer
      - up to W - 241, then W - 256, and 7 or 8 more after a sequence end
@@ -416,7 +416,7 @@ array, before the steps have grown. With n such points first, the remaining
 63 - n points move by at most (63 - n) x 16.36 / 4 + 1 words, and W is at most
 8 + 2n + 4.09 (63 - n) + 1, which is below 265 for every n of 1 or more. Every
 table of real lines in the record therefore has W of at most 264 cycles, which
-gives at most 16 (264 + 271) = 8,560 cycles an emission.
+gives at most 16 (264 + 271) + (264 - 263) = 8,561 cycles an emission.
 
 The geometry helper ``model/steep_lines.py`` searches the lines directly, at
 the widest point pitch that keeps each line in the record and slightly below

@@ -50,7 +50,7 @@ marked (est.) rests on them and is an estimate.
 | Target | Specification | Base revision (run 24) | ECO revision (run 24) | Source |
 |---|---|---|---|---|
 | Emission time, sustained workload | at most 8,700 cycles | 8,192 cycles | 8,192 cycles | sign-off `bench`, `test=workload` |
-| Emission time, steepest line in the record | at most 8,700 cycles | 8,544 cycles and waits of 22 (W 263; at most 8,560 for any line in the record); 16,392 and 271 at `DELAY_STEP` 0xFFFF, which describes no line (integration rule) | same (`test=crossing_steep`) | bench `test=steep`, `test=edges`, specification's Throughput, run 20 |
+| Emission time, steepest line in the record | at most 8,700 cycles | 8,544 cycles and waits of 22 (W 263; at most 8,561 for any line in the record); 16,392 and 271 at `DELAY_STEP` 0xFFFF, which describes no line (integration rule) | same (`test=crossing_steep`) | bench `test=steep`, `test=edges`, specification's Throughput, run 20 |
 | Main clock at ss 1.60 V 100 C, 5% OCV, 0.36 ns uncertainty | 12.12 ns; +0.30 ns kept from release 1.3 | setup slack +0.375 ns | setup slack +0.375 ns | sign-off `slack`, extracted |
 | Hold at ff, 50 ps uncertainty | no negative slack | +0.015 ns, both modes | +0.015 ns, both modes | sign-off `slack` |
 | SRAM paths (est.) | no negative slack | setup +2.395 ns at ss (SRAM to flop), hold +0.056 ns at ff (flop to SRAM) | setup +2.396 ns at ss (SRAM to flop), hold +0.056 ns at ff (flop to SRAM) | `make timing-record` |
